@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. A second set of cases was raised later from the
+plan and the requirements alone. Each row gives the failing case, its
+severity, the fix or the reason for none, and the run that covers it. Bench
+runs are named by their ``+test`` plusarg.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 32 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Fully live ``r6 = r0*r2 + r4`` for waves 0 to 7. A collector entry taken
+       at beat selection and freed at dispatch is held five cycles, so four
+       entries give 0.8 beats a cycle.
+     - Serious
+     - An entry is taken at its first grant (edge -1) and reused from its
+       dispatch edge, four cycles for a beat without conflicts.
+     - ``convergent`` (beat rate 1.0), ``workload`` (at least 0.6)
+   * - Waves 0 to 2 each run ``r4 = r1*r2 + r3`` with mask ``0x00000007``. A
+       write to bank 4 and a later beat's merge read of bank 4 fall on the
+       same edge.
+     - Serious
+     - A beat dispatches only when its write slot and any merge slot are free
+       in the reservation table.
+     - ``directed``
+   * - Back-to-back read-outs of wave 2 r4 quads 0 to 7 with ``rdo_ready``
+       low. A two-entry buffer without credits overwrote an entry, or capped
+       read-out at 0.4 quads a cycle.
+     - Serious
+     - Six entries, with the credit taken at the grant.
+     - ``fill_readout``
+   * - A read-out of wave 2 r4 quad 0 waits on a full buffer, and an FMA
+       writing wave 2 r4 issued next is written first. A fill overtakes it
+       the same way.
+     - Serious
+     - An instruction whose destination, or a fill whose row, matches an
+       accepted read-out that has not read its bank waits.
+     - ``directed``
+   * - Wave 5 with mask 0 completes at once in the cycle that another
+       instruction's last beat is written, so two completions meet on one
+       port, or its pending bit is never cleared.
+     - Serious
+     - It sets no pending bit and passes dispatch in order as an empty beat.
+     - ``directed``, ``workload``
+   * - Waves 0 to 7 repeat ``r0/r8 = fma(r1, r2, r3)`` with mask
+       ``0x00000003``. Reserved merges and writes hold bank 0 every cycle, so
+       a read-out in bank 0 is never granted. A fill stream to one bank
+       starves operand reads.
+     - Serious
+     - A fill or read-out that has waited eight cycles holds dispatch of
+       beats that reserve its bank. An operand read that has waited eight
+       cycles goes ahead of fills.
+     - ``directed`` (read-out wait asserted within 64 cycles)
+   * - ``core_rst_n`` falls just before an edge, and registered ready outputs
+       accept an instruction and a fill that the reset then drops.
+     - Serious
+     - Ready and acknowledge outputs are gated by the synchronized reset. The
+       second review below changed how the reset is synchronized.
+     - ``core_reset``, ``cfg_reset``
+   * - The cfg side captures the counter snapshot while a core reset clears
+       it, and reads a mix of old and zero bits.
+     - Serious
+     - The snapshot register has no reset, the handshake recovers from a reset
+       of either side, and the core side waits sixteen cycles after a reset
+       before it answers.
+     - ``core_reset``
+   * - Channels of 16 um less 2 um halos leave 12 um rows beside the SRAMs,
+       which get no taps.
+     - Serious
+     - Channels of at least 20 um, macros flush with the core edge.
+     - Early sign-off on the placed DEF in CI, and the floorplan check
+   * - ``cells = 100000`` reads as looser than the estimate of 50,000.
+     - Minor
+     - None. The limit is a ceiling at twice the estimate. The README reports
+       the measured count against the estimate.
+     - README
+   * - Insertion delay and skew are not among the limits.
+     - Minor
+     - None to the limits. An own script measures both over every sink,
+       SRAM clock pins included, at every corner, and a miss stays pending.
+     - Clock script after the tree
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 32 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Write-backs keep bank 0 busy. Fill A (wave 0, r0) waits, fill B
+       (wave 0, r1) is accepted behind it, and an instruction reading r1 is
+       granted before B is written and computes with old data.
+     - Serious
+     - An instruction waits at the queue head while an accepted, unwritten
+       fill matches one of its sources or its destination.
+     - ``directed``
+   * - ``core_rst_n`` falls just before an edge while a bank request register
+       loads a write. Asynchronous assertion into synchronously reset flops
+       resets some address bits and not others, and a row that nothing was
+       writing is written.
+     - Serious
+     - The reset synchronizers synchronize assertion as well as release, and
+       the ready outputs are gated with that clocked reset, so the ports close
+       at the edge at which the logic enters reset.
+     - ``core_reset`` (reset at several phases, rows checked after)
+   * - A fill and a read-out of one row are accepted at the same edge. Each
+       unit waits for the other and neither is granted.
+     - Serious
+     - The read-out comes first and returns the old data, and only the fill
+       waits.
+     - ``directed``
+   * - Operand reads of r0 keep bank 0 busy every cycle while beats reserve
+       only bank 1, so a read-out in bank 0 waits for ever.
+     - Serious
+     - A read-out that has waited eight cycles, with a free credit, is granted
+       ahead of fills and operand reads in its bank.
+     - ``directed`` (read-out wait asserted within 64 cycles)
+   * - ``MIN(0x7E00, 0x3C00)`` and ``MIN(+0, -0)`` are left open by the plan,
+       so the RTL, the model and the compiler may each choose another reading.
+     - Serious
+     - MIN and MAX are IEEE 754-2019 minimumNumber and maximumNumber, with
+       ``-0`` below ``+0`` and ``0x7E00`` for two NaNs.
+     - ``directed``, ``fp_corners``, the lane's unit test
+
+Checked and found sound: the bank mapping and storage size, the 64-bit issue
+word, the 8-cycle write-back, read-after-write and write-after-write at the
+queue head and write-after-read by in-order dispatch, the area and outline, the
+pin counts of each edge, the SRAM pin pitch, the stage estimates, the port
+budgets, and the limits' periods, uncertainties, port budgets and goals.

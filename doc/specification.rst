@@ -1,0 +1,383 @@
+Albite-EU specification
+=======================
+
+Albite-EU is the FP16 wave-execution slice of the shader core. A wave of 32
+threads runs over an 8-lane SIMD in up to four beats of two quads each, with
+beats whose quads are all inactive skipped and live quads packed together, so
+that a divergent wave takes fewer cycles than a full one. The operands live in
+eight register banks of 256 x 64 bits, one quad of one register per row. Each
+shader core carries four slices, sixteen in a GPU.
+
+The block is hardened flat on ASAP7 and closed at 1.0 GHz at the slow corner
+(SS, 0.63 V, 100 C). The ports, registers and ordering rules are in the
+Albite-EU interface document, which is the reference for verification. This
+document gives the structure, the pipeline, the clocking, the floorplan and the
+budgets that the implementation is held to.
+
+Size parameter
+--------------
+
+``LANES`` on ``albite_eu`` is 8 by default. At 4 a beat is one quad, an
+instruction takes up to eight beats, and the peak rate halves. Every unit is
+written for both values.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Clock
+     - Period
+     - Use
+   * - ``core_clk``
+     - 1.0 ns
+     - Everything but the register port. Root at the southwest corner.
+   * - ``cfg_clk``
+     - 4.0 ns
+     - Register port, CTRL and the cfg side of the counter crossing.
+
+The clocks are asynchronous to each other. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps. Timing is signed off with 5% on-chip variation early and
+late, and 10% on the SRAMs, whose only timing view is typical.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Mode
+     - Conditions
+   * - ``func``
+     - ``scan_en`` and ``test_mode`` low, clocks at their periods.
+   * - ``shift``
+     - ``scan_en`` and ``test_mode`` high, both clock ports at 5.0 ns.
+
+Every functional flip-flop resets synchronously, because the kit's scan
+flip-flops have no asynchronous reset. Each reset pin passes a two-flop
+synchronizer of its own clock (``eu_reset_sync``) that synchronizes assertion
+as well as release. All flip-flops of a domain therefore enter reset at the
+same edge, and no bank request register can be caught with half its bits reset
+(a write to a row that nothing was writing). The ready, valid and acknowledge
+outputs are gated with the synchronized reset, so the ports close at the edge
+at which the logic enters reset. In test mode the synchronizers are bypassed.
+
+The skip and pack enables live in the ``cfg_clk`` domain and reach the core
+through two-flop synchronizers (``eu_sync``). They are read once for each
+instruction, so a change between the two bits only affects which instruction
+first uses the new setting. The counters live in the core. A counter read
+raises a request level that the core synchronizes. The core copies the counter
+into a snapshot register and raises an acknowledge level, and the cfg side
+takes the snapshot once the acknowledge has passed its own synchronizer. The
+snapshot register has no reset. After a core reset the core side waits sixteen
+cycles before it answers, so a snapshot is never replaced while the cfg side
+may still be sampling it. Both levels fall before the next request, so the
+handshake recovers from a reset of either side.
+
+Pipeline
+--------
+
+Cycles count from the edge at which a bank samples the first operand address
+of a beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - -3
+     - Instruction accepted into the issue queue.
+   * - -2
+     - Head decoded and checked for hazards. First beat chosen by beat pack
+       and held in its staging register.
+   * - -1
+     - First bank grant captured in the bank request register beside the
+       macro. Collector entry taken.
+   * - 0
+     - SRAM samples the read address (first bank read).
+   * - 1
+     - Read-data register beside the macro captures the row. The macro's
+       clock-to-output is 218 ps, 240 ps with the 10% derate.
+   * - 2
+     - Crossbar: read-data register to the collector slot, across the block.
+   * - 3
+     - Dispatch of the oldest complete entry to the lane operand registers.
+       Write and merge slots reserved.
+   * - 4 to 6
+     - Lane stages: multiply and align, add, normalize and round.
+   * - 6
+     - Merge read of the old destination row, for a partly live quad.
+   * - 7
+     - Result bus to the bank write-data register, merged with the old row.
+   * - 8
+     - SRAM samples the write. The beat is written back.
+
+A beat without conflicts is written back 8 cycles after its first bank read,
+within the limit of 11. MIN, MAX and IADD take the FMA's latency, so writes
+leave the lanes in dispatch order.
+
+Throughput
+~~~~~~~~~~
+
+A collector entry is taken at edge -1 and reused from its dispatch edge, so a
+beat without conflicts holds it four cycles and four entries sustain one beat a
+cycle. Each cycle that a beat waits on a bank adds a cycle to its entry. A beat
+needs up to six operand reads (fewer where sources repeat), two writes and up
+to two merge reads, against eight bank slots a cycle, so a stream of partly
+live quads is bounded near 0.8 beats a cycle by the banks.
+
+Register banks and arbitration
+------------------------------
+
+Quad ``q`` of register ``r`` lives in bank ``(q + r) mod 8``, so the eight
+quads of a register lie in eight banks. A bank takes one access a cycle, a read
+or a whole-row write. Because the macro has no write mask, a partly live quad
+reads its old destination row at edge 6 and merges it at the bank, and the old
+data never crosses the crossbar.
+
+Bank slots are granted in this order:
+
+#. write-back writes and merge reads, reserved at dispatch at fixed offsets,
+#. a fill or read-out that has waited eight cycles (a read-out only with a free
+   output-buffer credit),
+#. an operand read that has waited eight cycles,
+#. fill writes,
+#. operand reads, oldest collector entry first,
+#. read-out reads.
+
+A beat dispatches only when its write slots and any merge slots are free in the
+reservation table. While a fill or read-out has waited eight cycles, no beat
+whose reservations fall in its bank is dispatched. Every requester therefore
+has a bounded wait.
+
+The read-out path has a six-entry output buffer. A read-out takes a credit when
+it is granted, which covers the five-cycle loop from grant to a freed entry, so
+read-out runs at one quad a cycle.
+
+Ordering across ports follows the acceptance order, as the interface document
+states. The fill unit compares each accepted fill against accepted read-outs
+that have not read their bank, the read-out unit compares each accepted
+read-out against earlier fills that are not yet written, and the issue queue
+head compares its registers against both. One pending-write bit for each wave
+and register (256 in all) is set when an instruction leaves the queue head and
+cleared when its last beat is written.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Count
+     - Function
+   * - ``eu_issue``
+     - 1
+     - Four-entry issue queue, decode, hazard check at the head.
+   * - ``eu_scoreboard``
+     - 1
+     - Pending-write bit for each wave and register.
+   * - ``eu_beat_pack``
+     - 1
+     - Skip and pack selection, one beat a cycle, staging register.
+   * - ``eu_collector``
+     - 1
+     - Four entries of three operands for ``LANES/4`` quads, in-order
+       dispatch.
+   * - ``eu_bank_arbiter``
+     - 1
+     - One grant per bank and per crossbar slot a cycle, reservation table.
+   * - ``eu_bank``
+     - 8
+     - SRAM wrapper, request, read-data and write-data registers, merge.
+   * - ``eu_sram``
+     - 8
+     - Wrapper of the 256 x 64 macro.
+   * - ``eu_read_xbar``
+     - 1
+     - Any bank's read-data register to any operand slot, and the read-out
+       path.
+   * - ``eu_lane``
+     - ``LANES``
+     - FMA, MIN, MAX and IADD in three stages.
+   * - ``eu_writeback``
+     - 1
+     - Result bus to the banks, completion, pending-write clear.
+   * - ``eu_fill``, ``eu_readout``
+     - 1 each
+     - Fill queue, read-out queue and output buffer.
+   * - ``eu_csr``
+     - 1
+     - Register port, CTRL, counters and their crossing.
+   * - ``eu_clock_gate``, ``eu_sync``, ``eu_reset_sync``
+     - many
+     - Wrappers of the ICG cell, the two-flop synchronizer and the reset
+       synchronizer.
+
+Test
+----
+
+The block has full scan and clock gating. Clock gates are the kit's ICG cells
+inside ``eu_clock_gate``, with the test enable on ``scan_en``. The lanes of an
+empty quad slot, idle collector entries and idle bank registers are gated.
+Every functional flip-flop is replaced by its scan twin after the floorplan,
+and the chains are stitched by location after the first global placement:
+sixteen chains, fifteen on ``core_clk`` and one on ``cfg_clk``, never mixed.
+Synchronizer flip-flops are left out of the chains, so no chain ends on a
+synchronizer's first stage. The scan ports stand in the RTL with their outputs
+tied low, so the abstract and the RTL agree.
+
+Floorplan
+---------
+
+The core is a rectangle at 1.3:1 (width to height), sized for 48% utilization
+(standard cells, taps and macros over the core area) from the first synthesized
+netlist with scan flip-flops. With the plan's 45,000 cells at about 0.13 um2
+(5,900 um2) and eight SRAMs of 16.72 x 42.0 um (5,618 um2), the core is near
+24,000 um2, or 177 x 136 um. The outline is fixed at RTL freeze, and the
+figures measured on the netlist are in the run records.
+
+The SRAMs stand upright in two rows of four, along the north and south core
+edges and flush with them, so that no short row is left beside a macro. Each
+row holds two mirrored pairs whose pin edges face a shared channel at least
+20 um wide. The channel holds the banks' request, read-data and write-data
+registers and room for about five hold buffers on each SRAM input, since the
+SRAM needs 50 ps of hold at every corner. Rows shorter than 14 um beside a
+macro get no taps, which is why the channels are not narrower. A row of four
+is then 107 um of the 177 um core width.
+
+The band between the rows holds the crossbar and the collectors in its middle,
+lanes 0 to 3 to the west and lanes 4 to 7 to the east, so that the macros
+surround the lanes. Issue, beat pack and the arbiter sit in the west of the
+band next to the issue pins. Fill and read-out sit in the north gap between
+the pairs, under their pins. The register port sits in the south gap, near its
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Edge
+     - Pins
+   * - West
+     - ``iss_*``, ``cmp_*``, ``core_rst_n``, and ``core_clk`` at the
+       southwest corner (82 pins).
+   * - North
+     - ``fill_*``, ``rdo_*`` (156 pins).
+   * - South
+     - ``csr_*``, ``cfg_clk``, ``cfg_rst_n``, ``scan_*``, ``test_mode``
+       (111 pins).
+
+Signals route on M1 to M7. M8 and M9 carry only power. The grid has M1 and M2
+rails, M5 and M6 straps over cells and SRAMs (M5 crosses the SRAMs' M4 supply
+pins), and M8 and M9 straps that are the block's supply pins, joined to the
+lower grid by via stacks through M7.
+
+Clock tree
+~~~~~~~~~~
+
+The ``core_clk`` root is the southwest corner, where the shader core's spine
+taps it. A trunk runs toward the centre of the block and the tree below it is
+built by the tree builder, with the SRAM clock pins hung on the register tree
+so that the macros and their registers are balanced. Insertion delay is at most
+350 ps and skew at most 80 ps at every corner, over every sink, registers and
+SRAM clock pins alike.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Plan
+     - Limit
+   * - Placed cells, ``LANES = 8``
+     - about 45,000
+     - estimate 50,000, ceiling 100,000
+   * - Utilization at the floorplan
+     - 48%
+     - 48% starting
+   * - Write-back latency without conflicts
+     - 8 cycles
+     - 11
+   * - Beat rate, conflict-free convergent stream
+     - 1.0
+     - 1.0 at best
+   * - Beat rate, divergent workload
+     - 0.65 or more
+     - 0.6
+   * - Fill and read-out
+     - one quad a cycle each
+     - one quad a cycle each
+   * - Insertion delay, skew
+     - 300 ps, 60 ps
+     - 350 ps, 80 ps
+   * - Worst internal path
+     - crossbar and arbiter, under 0.8 ns
+     - 1.0 ns less 30 ps and 5% OCV
+   * - SLVT share of cells
+     - under 25%
+     - 35%
+   * - Static IR drop on each rail
+     - under 2%
+     - 3%, each SRAM at 3 mW
+
+Port budgets count from the mean clock arrival at the registers: 400 ps in and
+out on the west edge, 500 ps on the north edge, and 1.6 ns on ``cfg_clk`` on
+the south edge. The block is one level of the shader core, so its IR-drop
+budget adds to that of the level above.
+
+Verification
+------------
+
+A bit-exact reference model and the case generator (``model/``) write the test
+cases that the top-level testbench reads. The testbench acts as the wave
+scheduler, the load unit, the store path and the register-port master, checks
+every read-out, completion and register read against the model, and prints two
+figures on every run: ``beat_rate`` (packed beats a cycle over its sustained
+window) and ``writeback_cycles`` (the largest first-read-to-write latency of a
+beat issued into an idle block).
+
+Divergent workload
+~~~~~~~~~~~~~~~~~~
+
+The workload follows the quad masks of the talk "A Variable Warp-Size
+Architecture": convergent applications keep the whole warp together, while
+divergent ones split it at the granularity of the datapath slice (sections
+"Divergence: Source of Inefficiency" and "Sliced Datapath + Ganged
+Scheduling", with 4-thread slices breaking gangs on control-flow divergence).
+Here a quad is the slice. The run ``test=workload`` issues 1,000 instructions
+over the eight waves in turn, back to back, with skip and pack enabled and no
+fill or read-out traffic while it is measured (fills before, read-outs after).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Kind
+     - Share
+     - Mask
+   * - Convergent
+     - 25%
+     - ``0xFFFFFFFF``
+   * - Slice-divergent
+     - 45%
+     - Every quad whole or dead, ``k`` live quads with ``k`` uniform over 1 to
+       7, at random places.
+   * - Partly live
+     - 20%
+     - As slice-divergent, with one or two live quads given a random lane mask
+       that is neither empty nor full.
+   * - Half split
+     - 10%
+     - ``0x0000FFFF``, ``0xFFFF0000``, ``0x00FF00FF`` or ``0xFF00FF00``,
+       equally likely.
+
+Opcodes are 70% FMA and 10% each MIN, MAX and IADD. Sources and destination are
+uniform over the wave's 32 registers. The beat rate is the number of beats of
+the instructions completed between the 100th and the 900th completion, divided
+by the cycles between them. It must be at least 0.6.
