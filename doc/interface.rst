@@ -298,7 +298,10 @@ A transfer completes at the rising edge of ``cfg_clk`` at which ``csr_req`` and
 held from the rise of ``csr_req`` until then. ``csr_rdata`` is valid while
 ``csr_ack`` is high. ``csr_ack`` is high for exactly one cycle per transfer and
 never while ``csr_req`` is low, so ``csr_req`` may stay high for the next
-transfer. CTRL and unmapped addresses are acknowledged in the cycle after the
+transfer. The master holds ``csr_req`` until the acknowledge, except when it
+is reset itself. A transfer that the master abandons in this way may still be
+acknowledged for one cycle, up to the edge at which the register port's logic
+enters reset, and the master ignores that acknowledge. CTRL and unmapped addresses are acknowledged in the cycle after the
 request is seen. A counter read crosses into ``core_clk`` and back, and takes
 about four ``cfg_clk`` cycles.
 
@@ -365,8 +368,11 @@ no bank conflicts (for example ``r6 = r0 * r2 + r4`` for waves 0 to 7 in turn)
 completes one instruction every four cycles. Fills and read-outs each sustain
 one quad a cycle. With ``rdo_ready`` held high, the data of every read-out
 appears within 64 cycles of the acceptance of its request, whatever the other
-traffic. Out of reset, ``fill_ready`` is never low for more than 64 cycles in a
-row. The issue queue holds four instructions.
+traffic. Out of reset, and while ``rdo_ready`` is high, ``fill_ready`` is never
+low for more than 64 cycles in a row. A fill that waits for an earlier
+read-out of its row also waits while the store path holds ``rdo_ready`` low,
+because that read-out cannot be granted without a free output-buffer entry.
+The issue queue holds four instructions.
 
 Resets
 ------

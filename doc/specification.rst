@@ -152,8 +152,10 @@ whose reservations fall in its bank is dispatched. Every requester therefore
 has a bounded wait.
 
 The read-out path has a six-entry output buffer. A read-out takes a credit when
-it is granted, which covers the five-cycle loop from grant to a freed entry, so
-read-out runs at one quad a cycle.
+it is granted, and the credit returns one cycle after its entry leaves the
+buffer. The loop from grant to returned credit is six cycles, which the six
+credits cover, so read-out runs at one quad a cycle, and ``rdo_ready`` drives
+no more than the buffer's read pointer.
 
 Ordering across ports follows the acceptance order, as the interface document
 states. The fill unit compares each accepted fill against accepted read-outs
