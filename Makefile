@@ -1,0 +1,122 @@
+DESIGN ?= albite_eu
+THREADS ?= 4
+BUILD := build/$(DESIGN)
+BLOCK_DIR := flow/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+
+export DESIGN THREADS BLOCK_DIR
+export BUILD_DIR := $(BUILD)
+export SDC_FILE := $(FUNC_SDC)
+
+.DEFAULT_GOAL := all
+include tools/tools.mk
+
+setting = $(shell tclsh flow/lib/setting.tcl $(BLOCK_DIR)/setup.tcl $(1))
+comma := ,
+empty :=
+space := $(empty) $(empty)
+yaml_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(1)))
+
+# A stage depends on a stamp that holds a hash of its inputs and settings.
+# The stamp is rewritten only when the hash changes, so a checkout with new
+# file dates and the old build folder redoes nothing.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Layout leaves scan_en and test_mode free, so that shift paths are repaired
+# too. Reports time the functional mode as sign-off does.
+LAYOUT_MODE := TEST_PINS_FREE=1
+REPORT_MODE := TEST_PINS_FREE=0
+
+LAYOUT_SCRIPTS := flow/lib/load.tcl $(BLOCK_DIR)/setup.tcl $(FUNC_SDC)
+LAYOUT_SETTINGS := $(TOOL_VERSIONS) threads $(THREADS) $(LAYOUT_MODE)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth outline floorplan grid place report check equivalence ci clean FORCE
+
+all: report
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+grid: $(BUILD)/grid/$(DESIGN).odb
+place: $(BUILD)/detail_place/$(DESIGN).odb
+report: $(BUILD)/report/placement.rpt
+
+# synthesis
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(BLOCK_DIR)/setup.tcl,$(TOOL_VERSIONS))
+
+# Synthesis and the equivalence reference read one copy of the RTL, which
+# may change under a running build.
+RTL_COPY := $(addprefix $(BUILD)/synth/rtl/,$(notdir $(RTL_FILES)))
+
+$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth
+	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth/rtl
+	cp $(RTL_FILES) $(BUILD)/synth/rtl/
+	$(call synthesize,$(RTL_COPY))
+	$(call reference,$(RTL_COPY))
+
+# The outline is sized once from the synthesized netlist and committed, since
+# it is frozen at RTL freeze. No other target rewrites it.
+outline: $(BUILD)/synth/$(DESIGN).v
+	$(size_outline)
+
+# floorplan, macros, pins, scan flops and taps
+$(STAMPS)/floorplan: $(BUILD)/synth/$(DESIGN).v FORCE
+	$(call stamp,$< $(LAYOUT_SCRIPTS) flow/lib/floorplan.tcl flow/lib/scan_swap.tcl \
+	  $(addprefix $(BLOCK_DIR)/,outline.tcl macros.tcl channels.tcl pins.tcl),$(LAYOUT_SETTINGS))
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(STAMPS)/floorplan
+	$(call layout,floorplan,$(LAYOUT_MODE))
+
+# power grid
+$(STAMPS)/grid: $(BUILD)/floorplan/$(DESIGN).odb FORCE
+	$(call stamp,$< $(LAYOUT_SCRIPTS) flow/lib/grid.tcl $(BLOCK_DIR)/grid.tcl,$(LAYOUT_SETTINGS))
+
+$(BUILD)/grid/$(DESIGN).odb: $(STAMPS)/grid
+	$(call layout,grid,$(LAYOUT_MODE))
+
+# global placement and scan chains
+$(STAMPS)/global_place: $(BUILD)/grid/$(DESIGN).odb FORCE
+	$(call stamp,$< $(LAYOUT_SCRIPTS) flow/lib/global_place.tcl flow/lib/scan_stitch.tcl,$(LAYOUT_SETTINGS))
+
+$(BUILD)/global_place/$(DESIGN).odb: $(STAMPS)/global_place
+	$(call layout,global_place,$(LAYOUT_MODE))
+
+# repair and detailed placement
+$(STAMPS)/detail_place: $(BUILD)/global_place/$(DESIGN).odb FORCE
+	$(call stamp,$< $(LAYOUT_SCRIPTS) flow/lib/detail_place.tcl,$(LAYOUT_SETTINGS))
+
+$(BUILD)/detail_place/$(DESIGN).odb: $(STAMPS)/detail_place
+	$(call layout,detail_place,$(LAYOUT_MODE))
+
+# timing, congestion and a picture of the placed block
+$(STAMPS)/report: $(BUILD)/detail_place/$(DESIGN).odb FORCE
+	$(call stamp,$< $(LAYOUT_SCRIPTS) flow/lib/report.tcl flow/lib/picture.tcl,$(LAYOUT_SETTINGS) $(REPORT_MODE))
+
+$(BUILD)/report/placement.rpt: $(STAMPS)/report
+	$(call layout,report,$(REPORT_MODE))
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(BUILD)/report/picture.log 2>&1
+
+# constraints, macros, placement and supplies of the placed block
+check: $(BUILD)/detail_place/$(DESIGN).odb
+	$(call layout,check,$(REPORT_MODE))
+
+# equivalence of the placed netlist with the RTL
+equivalence: $(BUILD)/detail_place/$(DESIGN).odb
+	$(call equivalence,detail_place)
+
+ci: check equivalence
+
+clean:
+	rm -rf $(BUILD)
+
+# clock tree, routing and finishing, and the project's own checks
+include $(wildcard flow/backend.mk flow/checks.mk)
+
+FORCE:

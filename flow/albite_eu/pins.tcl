@@ -1,0 +1,30 @@
+set die [$block getDieArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+
+# free edges between and beside the macro rows
+set band_bottom [expr {$core_bottom + $macro_height + $macro_halo}]
+set band_top [expr {$core_top - $macro_height - $macro_halo}]
+set gap_left [expr {$core_left + $pair_width + $macro_halo}]
+set gap_right [expr {$core_right - $pair_width - $macro_halo}]
+
+# the shader core's spine taps the clock at the southwest corner
+place_pin -pin_name core_clk -layer $pin_layer_horizontal -location [list 0 $band_bottom] \
+  -force_to_die_boundary
+
+set_io_pin_constraint -pin_names [get_ports {iss_* cmp_* core_rst_n}] \
+  -region left:[expr {$band_bottom + 1}]-$band_top
+set_io_pin_constraint -pin_names [get_ports {fill_* rdo_*}] \
+  -region top:$gap_left-$gap_right
+set_io_pin_constraint -pin_names [get_ports {csr_* cfg_clk cfg_rst_n scan_* test_mode}] \
+  -region bottom:$gap_left-$gap_right
+
+# each chain's pins side by side, the chains in order from west to east as
+# their stripes of flops
+set scan_pins {}
+for {set chain 0} {$chain < $scan_chains_core + $scan_chains_config} {incr chain} {
+  lappend scan_pins scan_in\[$chain\] scan_out\[$chain\]
+}
+set_io_pin_constraint -pin_names $scan_pins -group -order
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical

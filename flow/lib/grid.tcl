@@ -1,0 +1,9 @@
+source flow/lib/load.tcl
+load_stage floorplan
+
+source $block_dir/grid.tcl
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage grid

@@ -1,0 +1,60 @@
+set block_dir flow/$::env(DESIGN)
+source $block_dir/setup.tcl
+set build_dir $::env(BUILD_DIR)
+
+proc read_libraries {} {
+  global tech_lef cell_lefs macro_lefs slow_liberty_files
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach library $slow_liberty_files {
+    read_liberty $library
+  }
+  set_dont_use $::dont_use_cells
+}
+
+proc read_timing {} {
+  global platform_dir
+  read_sdc $::env(SDC_FILE)
+  source $platform_dir/setRC.tcl
+
+  # the platform leaves the supply-only layers without resistance
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc load_stage {stage} {
+  global build_dir design
+  read_libraries
+  read_db $build_dir/$stage/$design.odb
+  read_timing
+}
+
+proc save_stage {stage} {
+  global build_dir design
+  file mkdir $build_dir/$stage
+  write_db $build_dir/$stage/$design.odb
+  write_def $build_dir/$stage/$design.def
+  write_verilog $build_dir/$stage/$design.v
+}
+
+proc microns {dbu} {
+  ord::dbu_to_microns $dbu
+}
+
+# Functional flops get a scan twin, those of the synchronizers stay plain.
+# A module used more than once comes as copies, named module$1 by synthesis
+# and module_instance by the hierarchical link.
+proc scan_candidate {inst} {
+  set module [$inst getModule]
+  set name [$module getName]
+  if {[$module getModInst] ne "NULL"} {
+    set suffix _[[$module getModInst] getHierarchicalName]
+    if {[string range $name end-[expr {[string length $suffix] - 1}] end] eq $suffix} {
+      set name [string range $name 0 end-[string length $suffix]]
+    }
+  }
+  regsub {\$.*} $name {} name
+  expr {[dict exists $::scan_flops [[$inst getMaster] getName]] && $name ni $::scan_exclude_modules}
+}

@@ -1,0 +1,3 @@
+lassign $argv settings name
+source $settings
+puts [join [set $name]]
