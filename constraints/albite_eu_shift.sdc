@@ -1,0 +1,99 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name core_clk -period 5000 [get_ports core_clk]
+create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test pins
+# the reset pins bypass their synchronizers and drive the logic directly
+set_case_analysis 1 [get_ports test_mode]
+# every scan flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# drive, load and variation
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM has a typical timing view only, so its own delays take twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# core_clk: issue and completion, west edge
+set core_outside [at_mean_arrival core_clk]
+set issue_inputs [get_ports {iss_valid iss_data[*]}]
+set issue_outputs [get_ports {iss_ready cmp_valid cmp_tag[*] cmp_wave[*] cmp_dst[*]}]
+set_input_delay {*}$core_outside -max 400 $issue_inputs
+set_input_delay {*}$core_outside -min 0 $issue_inputs
+set_output_delay {*}$core_outside -max 400 $issue_outputs
+set_output_delay {*}$core_outside -min 0 $issue_outputs
+
+# core_clk: fill and read-out, north edge
+set fill_inputs [get_ports {fill_valid fill_wave[*] fill_reg[*] fill_quad[*] fill_data[*]}]
+set readout_inputs [get_ports {rdo_req_valid rdo_req_wave[*] rdo_req_reg[*] rdo_req_quad[*] rdo_ready}]
+set north_outputs [get_ports {fill_ready rdo_req_ready rdo_valid rdo_data[*]}]
+set_input_delay {*}$core_outside -max 500 $fill_inputs
+set_input_delay {*}$core_outside -min 0 $fill_inputs
+set_input_delay {*}$core_outside -max 500 $readout_inputs
+set_input_delay {*}$core_outside -min 0 $readout_inputs
+set_output_delay {*}$core_outside -max 500 $north_outputs
+set_output_delay {*}$core_outside -min 0 $north_outputs
+
+# cfg_clk: register port, south edge
+set cfg_outside [at_mean_arrival cfg_clk]
+set register_inputs [get_ports {csr_req csr_we csr_addr[*] csr_wdata[*]}]
+set register_outputs [get_ports {csr_ack csr_rdata[*]}]
+set_input_delay {*}$cfg_outside -max 1600 $register_inputs
+set_input_delay {*}$cfg_outside -min 0 $register_inputs
+set_output_delay {*}$cfg_outside -max 1600 $register_outputs
+set_output_delay {*}$cfg_outside -min 0 $register_outputs
+
+# scan chains, south edge: 0 to 14 on core_clk, 15 on cfg_clk
+set_input_delay {*}$core_outside -max 500 [get_ports {scan_in[14:0]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[14:0]}]
+set_output_delay {*}$core_outside -max 500 [get_ports {scan_out[14:0]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[14:0]}]
+set_input_delay {*}$cfg_outside -max 500 [get_ports {scan_in[15]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$cfg_outside -max 500 [get_ports {scan_out[15]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
+
+# resets
+# The reset pins bypass their synchronizers and reach every flop of their domain,
+# so the tester drives them within the budget of their edge like any other input.
+set_input_delay {*}$core_outside -max 400 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$cfg_outside -max 1600 [get_ports cfg_rst_n]
+set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
+
+# cfg_clk to core_clk
+# The synchronizer flops are left out of the chains and take their functional
+# inputs in shift too, so every crossing keeps its functional bound.
+# the CTRL enables and the counter request level pass two-flop synchronizers into core_clk,
+# so they are bounded to one core_clk period and have no hold check
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins {u_csr.u_skip_sync/first_stage*/D u_csr.u_pack_sync/first_stage*/D u_csr.u_request_sync/first_stage*/D}]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins {u_csr.u_skip_sync/first_stage*/D u_csr.u_pack_sync/first_stage*/D u_csr.u_request_sync/first_stage*/D}]
+# the counter select is held while the synchronized request loads the snapshot,
+# so it takes the request's bound
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins {u_csr.snapshot*/D}]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins {u_csr.snapshot*/D}]
+
+# core_clk to cfg_clk
+# the counter acknowledge level passes a two-flop synchronizer into cfg_clk,
+# so it takes the same bound and has no hold check
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_csr.u_ack_sync/first_stage*/D}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_csr.u_ack_sync/first_stage*/D}]
+# the snapshot is held while the acknowledge is high and is read only after the
+# acknowledge has passed its synchronizer, so it takes the acknowledge's bound
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_csr.csr_rdata*/D}]
+set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_csr.csr_rdata*/D}]

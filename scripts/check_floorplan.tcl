@@ -1,0 +1,394 @@
+set design albite_eu
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$build_dir/floorplan/$design.def"}]
+set placed_def [expr {[info exists ::env(PLACED_DEF)] ? $::env(PLACED_DEF) : "$build_dir/detail_place/$design.def"}]
+
+source flow/$design/setup.tcl
+
+set passed 0
+set failed 0
+
+proc check {name ok text} {
+  if {$ok} {
+    incr ::passed
+    puts "PASS  $name: $text"
+  } else {
+    incr ::failed
+    puts "MISS  $name: $text"
+  }
+}
+
+proc microns {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc layer_number {name} {
+  if {![regexp {^M(\d+)$} $name -> number]} {
+    error "$name is no metal layer"
+  }
+  return $number
+}
+
+# M2-M7 and the like, as the flow's settings write them
+proc layer_span {range} {
+  lmap layer [split $range -] { layer_number $layer }
+}
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $placed_def
+set block [ord::get_db_block]
+set database [ord::get_db]
+puts "placed design: $placed_def"
+puts "floorplan: $floorplan_def"
+
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set die [$block getDieArea]
+
+# outline
+
+check aspect_setting [expr {$aspect_ratio == 1.3}] "the flow asks for $aspect_ratio:1"
+set aspect [expr {$core_width / $core_height}]
+check aspect [expr {abs($aspect - 1.3) <= 0.02}] \
+  [format "core %.2f x %.2f um, %.3f:1 against 1.3:1 within 0.02" $core_width $core_height $aspect]
+
+# Utilization counts standard cells, taps and macros of the floorplan's
+# netlist, which the flow sizes with scan flops already swapped in.
+check utilization_setting [expr {$target_utilization == 0.48}] "the flow asks for [expr {100 * $target_utilization}]%"
+set definition [open $floorplan_def]
+set in_components 0
+set used_area 0.0
+set floorplan_die {}
+while {[gets $definition line] >= 0} {
+  if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+    set floorplan_die [list $x0 $y0 $x1 $y1]
+  } elseif {[regexp {^COMPONENTS } $line]} {
+    set in_components 1
+  } elseif {[regexp {^END COMPONENTS} $line]} {
+    set in_components 0
+  } elseif {$in_components && [regexp {^\s*- (\S+) (\S+)} $line -> name master_name]} {
+    set master [$database findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "$floorplan_def: no LEF has $master_name"
+    }
+    set used_area [expr {$used_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+close $definition
+set placed_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+check outline [expr {$floorplan_die eq $placed_die}] "die of the floorplan ($floorplan_die) is the placed die ($placed_die)"
+set utilization [expr {100 * $used_area / ($core_width * $core_height)}]
+check utilization [expr {abs($utilization - 48.0) <= 1.0}] \
+  [format "%.1f um2 of cells, taps and macros over %.1f um2 of core is %.2f%%, against 48%% within a point" \
+    $used_area [expr {$core_width * $core_height}] $utilization]
+
+# macros
+
+set macros [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set inst
+}]
+check macro_count [expr {[llength $macros] == 8}] "[llength $macros] macros placed, 8 register banks expected"
+
+# the edge of a macro that holds its pins, found by its clock pin
+proc pin_side {inst} {
+  set pin [[$inst findITerm clk] getBBox]
+  set box [$inst getBBox]
+  expr {([$pin xMin] + [$pin xMax]) < ([$box xMin] + [$box xMax]) ? "west" : "east"}
+}
+
+set rows {south {} north {}}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {abs([microns [$box yMin]] - $core_bottom) < 0.001} {
+    dict lappend rows south $inst
+  } elseif {abs([microns [$box yMax]] - $core_top) < 0.001} {
+    dict lappend rows north $inst
+  } else {
+    check flush/$name 0 [format "at y %.3f to %.3f um, on neither core edge" [microns [$box yMin]] [microns [$box yMax]]]
+  }
+}
+
+check channel_setting [expr {$macro_channel >= 20.0}] "the flow asks for $macro_channel um between the macros of a pair"
+foreach edge {south north} {
+  set row [dict get $rows $edge]
+  check flush/$edge [expr {[llength $row] == 4}] "[llength $row] macros flush with the $edge core edge, 4 expected"
+  if {[llength $row] != 4} {
+    continue
+  }
+  set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $row]
+  foreach {left right} $row {
+    set left_name [$left getName]
+    set right_name [$right getName]
+    set channel [expr {[microns [[$right getBBox] xMin]] - [microns [[$left getBBox] xMax]]}]
+    set facing [expr {[pin_side $left] eq "east" && [pin_side $right] eq "west"}]
+    check pair/$left_name [expr {$facing && $channel >= 20.0}] \
+      [format "pins of %s (%s) and %s (%s) face a channel of %.2f um, at least 20 expected" \
+        $left_name [$left getOrient] $right_name [$right getOrient] $channel]
+  }
+}
+
+# Keep-outs: tapcell cuts the rows back from every macro by the halo, so no
+# row may come nearer, and none may run under a macro.
+set halo_dbu [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set intruders 0
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[$area xMin] < [$box xMax] + $halo_dbu && [$area xMax] > [$box xMin] - $halo_dbu &&
+        [$area yMin] < [$box yMax] + $halo_dbu && [$area yMax] > [$box yMin] - $halo_dbu} {
+      incr intruders
+    }
+  }
+  check keepout/[$inst getName] [expr {$intruders == 0}] "$intruders rows within the $macro_halo um halo"
+}
+
+# pins
+
+set planned_edges {
+  iss_* west cmp_* west core_rst_n west core_clk west
+  fill_* north rdo_* north
+  csr_* south cfg_clk south cfg_rst_n south scan_* south test_mode south
+}
+
+proc pin_edge {bterm} {
+  set box [$bterm getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  if {[$box xMin] <= [$die xMin]} {
+    return west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    return east
+  } elseif {[$box yMax] >= [$die yMax]} {
+    return north
+  } elseif {[$box yMin] <= [$die yMin]} {
+    return south
+  }
+  return inside
+}
+
+set misplaced {}
+set signal_pins 0
+set west_lowest {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_pins
+  set planned ""
+  foreach {pattern edge} $planned_edges {
+    if {[string match $pattern $name]} {
+      set planned $edge
+      break
+    }
+  }
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend misplaced "$name (no pin shape)"
+    continue
+  }
+  set edge [pin_edge $bterm]
+  if {$edge ne $planned} {
+    lappend misplaced "$name ($edge, planned $planned)"
+  }
+  if {$edge eq "west" && $name ne "core_clk"} {
+    set y [[$bterm getBBox] yMin]
+    if {$west_lowest eq "" || $y < $west_lowest} {
+      set west_lowest $y
+    }
+  }
+}
+check pin_edges [expr {[llength $misplaced] == 0}] \
+  "[expr {$signal_pins - [llength $misplaced]}] of $signal_pins pins on their planned edges[expr {[llength $misplaced] ? ", off: [lrange $misplaced 0 9]" : ""}]"
+
+set clock_pin [$block findBTerm core_clk]
+set clock_y [microns [[$clock_pin getBBox] yMin]]
+set corner_ok [expr {[pin_edge $clock_pin] eq "west" && $west_lowest ne "" &&
+  [[$clock_pin getBBox] yMax] <= $west_lowest && $clock_y - [microns [$die yMin]] < [microns [$die dy]] / 2}]
+check clock_corner $corner_ok [format "core_clk on the west edge at y %.2f um, south of every other west pin" $clock_y]
+
+# layers
+
+lassign [layer_span $signal_layers] signal_bottom signal_top
+lassign [layer_span $clock_layers] clock_bottom clock_top
+check signal_layers [expr {$signal_bottom >= 1 && $signal_top <= 7}] "signals route on $signal_layers, within M1 to M7"
+check clock_layers [expr {$clock_bottom >= 1 && $clock_top <= 7}] "clocks route on $clock_layers, within M1 to M7"
+
+set high_signal {}
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        dict set supply_layers pin/$layer 1
+      } elseif {[layer_number $layer] > 7} {
+        lappend high_signal "pin [$bterm getName] on $layer"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set supply [expr {[$net getSigType] in {POWER GROUND}}]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {$supply} {
+        dict set supply_layers [$layer getName] 1
+      } elseif {[layer_number [$layer getName]] > 7} {
+        lappend high_signal "net [$net getName] on [$layer getName]"
+      }
+    }
+  }
+}
+check signal_top [expr {[llength $high_signal] == 0}] \
+  "[llength $high_signal] signal pins or special wires above M7[expr {[llength $high_signal] ? ": [lrange $high_signal 0 4]" : ""}]"
+set supply_pins [lsort [lmap key [dict keys $supply_layers] { if {![string match pin/* $key]} continue; string range $key 4 end }]]
+check supply_pins [expr {$supply_pins eq {M8 M9}}] "supply pins on [join $supply_pins {, }], M8 and M9 expected"
+check supply_straps [expr {[dict exists $supply_layers M8] && [dict exists $supply_layers M9]}] \
+  "supply straps on [join [lsort [lmap key [dict keys $supply_layers] { if {[string match pin/* $key]} continue; set key }]] {, }]"
+
+# scan
+
+check chain_setting [expr {$scan_chains_core == 15 && $scan_chains_config == 1}] \
+  "the flow asks for $scan_chains_core chains on core_clk and $scan_chains_config on cfg_clk"
+
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc is_scan_flop {inst} {
+  regexp {^SDF} [[$inst getMaster] getName]
+}
+
+# the port at the root of a register's clock, through clock gates and repeaters
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "undriven"
+    }
+    set cell [$driver getInst]
+    if {[regexp {^ICG} [[$cell getMaster] getName]]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[is_repeater $cell]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return "[$cell getName]"
+    }
+  }
+  return "undriven"
+}
+
+# the scan inputs and scan outputs that a net reaches through repeaters
+proc scan_loads {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out*} [$bterm getName]]} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[is_repeater $inst]} {
+        set output [[lindex [lmap term [$inst getITerms] { if {[$term isOutputSignal]} { set term } else continue }] 0] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set scan_flops [lmap inst [$block getInsts] { if {[is_scan_flop $inst]} { set inst } else continue }]
+set plain_flops [lmap inst [$block getInsts] {
+  if {[regexp {^DFF} [[$inst getMaster] getName]] && ![regexp {/(first|second)_stage} [$inst getName]]} { set inst } else continue
+}]
+check scan_swap [expr {[llength $plain_flops] == 0}] \
+  "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops outside the synchronizers[expr {[llength $plain_flops] ? ", such as [[lindex $plain_flops 0] getName]" : ""}]"
+
+set chained {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  set expected [expr {$chain < 15 ? "core_clk" : "cfg_clk"}]
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  set clocks {}
+  set length 0
+  set ending "open"
+  while {$net ne "NULL"} {
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      set ending "fans out to [llength $loads] scan inputs or outputs"
+      break
+    }
+    set load [lindex $loads 0]
+    if {[string match *BTerm* $load]} {
+      set ending [$load getName]
+      break
+    }
+    set flop [$load getInst]
+    if {[dict exists $chained [$flop getName]]} {
+      set ending "a loop at [$flop getName]"
+      break
+    }
+    dict set chained [$flop getName] $chain
+    dict set clocks [clock_root $flop] 1
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  set clocks [dict keys $clocks]
+  set ok [expr {$ending eq "scan_out\[$chain\]" && $clocks eq $expected && $length > 0}]
+  check chain/$chain $ok "$length flops on [join $clocks {, }] ($expected expected), from scan_in\[$chain\] to $ending"
+}
+check chain_cover [expr {[dict size $chained] == [llength $scan_flops]}] \
+  "[dict size $chained] of [llength $scan_flops] scan flops are on a chain"
+
+# the enable may pass buffers and pairs of inverters
+set scan_enable [$block findNet scan_en]
+set unenabled 0
+foreach flop $scan_flops {
+  set net [[$flop findITerm SE] getNet]
+  set inversions 0
+  while {$net ne "NULL" && $net ne $scan_enable} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+      break
+    }
+    if {[regexp {^INV} [[[$driver getInst] getMaster] getName]]} {
+      incr inversions
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$net ne $scan_enable || $inversions % 2} {
+    incr unenabled
+  }
+}
+check scan_enable [expr {$unenabled == 0}] "$unenabled scan flops whose SE is not scan_en"
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
