@@ -28,8 +28,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
-# Layout leaves scan_en and test_mode free, so that shift paths are repaired
-# too. Reports time the functional mode as sign-off does.
+# Layout leaves scan_en free, so that shift paths are repaired too. Reports time the functional mode as sign-off does.
 LAYOUT_MODE := TEST_PINS_FREE=1
 REPORT_MODE := TEST_PINS_FREE=0
 
@@ -37,7 +36,9 @@ LAYOUT_SCRIPTS := flow/lib/load.tcl $(BLOCK_DIR)/setup.tcl $(FUNC_SDC)
 LAYOUT_SETTINGS := $(TOOL_VERSIONS) threads $(THREADS) $(LAYOUT_MODE)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth outline floorplan grid place report check equivalence ci clean FORCE
+CI_STEPS := ci-function ci-flow ci-equivalence ci-early ci-floorplan
+
+.PHONY: all synth outline floorplan grid place report check equivalence ci $(CI_STEPS) clean FORCE
 
 all: report
 
@@ -111,7 +112,27 @@ check: $(BUILD)/detail_place/$(DESIGN).odb
 equivalence: $(BUILD)/detail_place/$(DESIGN).odb
 	$(call equivalence,detail_place)
 
-ci: check equivalence
+# continuous integration: each step runs even when an earlier one fails
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
+
+ci-flow: check
+
+ci-equivalence: equivalence
+
+ci-early: $(BUILD)/detail_place/$(DESIGN).odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/detail_place/$(DESIGN).def --out build/ci/early
+
+ci-floorplan: $(BUILD)/detail_place/$(DESIGN).odb
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 clean:
 	rm -rf $(BUILD)

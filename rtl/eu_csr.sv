@@ -33,6 +33,7 @@ module eu_csr (
   logic        counter_ack_synced;
   logic [31:0] read_data;
   logic [31:0] snapshot;
+  logic        counter_ack;
 
   logic is_counter;
   logic start;
@@ -109,7 +110,6 @@ module eu_csr (
   logic [31:0] skipped_count;
   logic [31:0] stalled_count;
   logic        counter_request_synced;
-  logic        counter_ack;
   logic [3:0]  reset_holdoff;
   logic        responder_ready;
 
