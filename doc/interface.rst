@@ -372,7 +372,9 @@ traffic. Out of reset, and while ``rdo_ready`` is high, ``fill_ready`` is never
 low for more than 64 cycles in a row. A fill that waits for an earlier
 read-out of its row also waits while the store path holds ``rdo_ready`` low,
 because that read-out cannot be granted without a free output-buffer entry.
-The issue queue holds four instructions.
+With ``rdo_ready`` held high, an instruction whose hazards have cleared
+completes within 64 cycles, whatever the fill and read-out traffic in its
+banks. The issue queue holds four instructions.
 
 Resets
 ------

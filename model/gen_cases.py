@@ -7,7 +7,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import fp16
-from albite_eu import (CTRL_RESET, FMA, IADD, MAX, MIN, QUADS, REGISTERS, WAVES, Counters, Instruction,
+from albite_eu import (BANKS, CTRL_RESET, FMA, IADD, MAX, MIN, QUADS, REGISTERS, WAVES, Counters, Instruction,
                        RegisterFile, conflict_free, live_quads, row_of_lanes)
 
 END = 0x00
@@ -27,12 +27,15 @@ TEST_MODE_RESET = 0x0B
 ISOLATED = 0x01
 WINDOW_START = 0x02
 WINDOW_END = 0x04
+IMMEDIATE = 0x08
+BOUNDED = 0x10
 
 # fill and read-out flags
 UNCHECKED = 0x01
 RATE_START = 0x02
 RATE_END = 0x04
 SAME_EDGE = 0x08
+HOLD_CHECK = 0x10
 
 # register-port flags
 EXACT = 0x01
@@ -196,13 +199,16 @@ class Stream:
             counters.clear()
         self.counters_exact = not self.ctrl_settling
 
-    def test_mode_reset(self, hold):
-        # the core pin resets the logic directly, with nothing in flight after the barrier
+    def test_mode_reset(self, hold, core=True, register_port=False):
+        # the pins reset the logic directly, with nothing in flight after the barrier
         self.barrier()
-        self.emit(TEST_MODE_RESET, word_b=hold)
-        for counters in self.counters.values():
-            counters.clear()
-        self.counters_exact = not self.ctrl_settling
+        self.emit(TEST_MODE_RESET, word_b=hold | int(core) << 16 | int(register_port) << 17)
+        if core:
+            for counters in self.counters.values():
+                counters.clear()
+            self.counters_exact = True
+        if register_port:
+            self.ctrl = CTRL_RESET
 
     def cfg_reset(self, delay, assert_phase, hold, release_phase, flags=0):
         self.emit(CFG_RESET, flags, word_b=(delay | assert_phase << 16 | hold << 24 | release_phase << 40))
@@ -642,6 +648,68 @@ def make_directed():
             stream.read_register(wave, register)
     stream.barrier()
 
+    # a reader right behind its producer, in groups of four beats that bring the producer back to
+    # the collector entry that its previous instance left
+    for repeat in range(4):
+        stream.barrier()
+        stream.issue(Instruction(IADD, 2, 10, 10, 11, 0, 0x0000000F))
+        stream.issue(Instruction(IADD, 2, 12, 10, 10, 0, 0x0000000F))
+        stream.issue(Instruction(MAX, 3, 13, 1, 2, 0, 0x0000000F))
+        stream.issue(Instruction(MIN, 4, 13, 1, 2, 0, 0x0000000F))
+        stream.barrier()
+        stream.readout(2, 12, 0)
+
+    # the same behind a producer whose three reads share one bank
+    for repeat in range(4):
+        stream.barrier()
+        stream.issue(Instruction(FMA, 5, 9, 1, 9, 17, 0x0000000F))
+        stream.issue(Instruction(IADD, 5, 15, 9, 9, 0, 0x0000000F))
+        stream.barrier()
+        stream.readout(5, 15, 0)
+    stream.barrier()
+
+    # write-backs hold one bank every cycle while two fills wait in it, given only once the
+    # instructions on their registers have completed, so that they meet the stream mid-way
+    stream.config()
+    for bank in range(BANKS):
+        sources = [(bank + offset) % 8 for offset in (1, 2, 3)]
+        for index in range(128):
+            stream.issue(Instruction(FMA, index % WAVES, bank + 8 * (index // WAVES % 4), *sources, 0x0000000F))
+            if index == 8:
+                for wave in (0, 1):
+                    stream.issue(Instruction(IADD, wave, (bank + 4) % 8, (bank + 5) % 8, (bank + 6) % 8, 0,
+                                             0x000F0000))
+                for wave in (0, 1):
+                    stream.fill(wave, (bank + 4) % 8, 4, row_of_lanes([random_half(generator) for lane in range(4)]),
+                                HOLD_CHECK)
+        stream.barrier()
+        for wave in range(WAVES):
+            for register in range(bank, REGISTERS, 8):
+                stream.readout(wave, register, 0)
+            stream.readout(wave, (bank + 4) % 8, 4)
+        stream.barrier()
+
+    # an operand read that meets a fill in its bank every cycle, from a stream of fills that outlasts
+    # the read-out bound, with the instruction given after the fill of its third source
+    rows = [(wave, register, (8 - register % 8) % 8) for wave in range(1, WAVES) for register in range(REGISTERS)]
+    for index in range(160):
+        wave, register, quad = rows[index]
+        stream.fill(wave, register, quad, row_of_lanes([random_half(generator) for lane in range(4)]))
+        if index == 24:
+            stream.fill(0, 2, 7, row_of_lanes([random_half(generator) for lane in range(4)]))
+            stream.issue(Instruction(FMA, 0, 12, 8, 1, 2, 0x0000000F), BOUNDED)
+    stream.barrier()
+    stream.readout(0, 12, 0)
+    for wave, register, quad in rows[:160:7]:
+        stream.readout(wave, register, quad)
+    stream.barrier()
+
+    # timed instructions with no live quad, one in each collector entry
+    for index in range(4):
+        stream.barrier()
+        stream.issue(Instruction(FMA, index, 20, 21, 22, 23, 0x00000000), ISOLATED)
+    stream.barrier()
+
     stream.sustained(64)
     stream.counter_check()
     return stream
@@ -703,6 +771,45 @@ def make_fp_corners():
                     stream.issue(Instruction(FMA, wave, base + 2, base + 3, base + 1, base + 2, 0xFFFFFFFF))
             stream.barrier()
 
+    # zero products with a finite factor, where only the addend and the signs of the zeros decide
+    zero_products = []
+    for factor in (0x3C00, 0xBC00, 0x7BFF, 0xFBFF, 0x0001, 0x83FF, 0x5BFF, 0xC000):
+        for zero in (0x0000, 0x8000):
+            for addend in (0x0000, 0x8000, 0x0001, 0x8001, 0x3C01, 0xFBFF, 0x0400, 0x7C00):
+                zero_products.append((factor, zero, addend))
+                zero_products.append((zero, factor, addend))
+
+    # a product cancelled down to its last few bits, (1 + x/1024)(1 + y/1024) less 1 + (x + y)/1024
+    # leaving x*y units of the product's last place, at exponents that keep the result normal
+    cancellations = []
+    for x, y in ((1, 1), (1, 2), (2, 1), (1, 3), (3, 2), (1, 7), (7, 1), (2, 2)):
+        for exponent_a, exponent_b in ((4, 4), (7, 3), (2, 9), (6, 6), (5, 8)):
+            for signs in range(4):
+                a = (signs & 1) << 15 | (15 + exponent_a) << 10 | x
+                b = (signs >> 1) << 15 | (15 + exponent_b) << 10 | y
+                c = ((signs & 1) ^ (signs >> 1) ^ 1) << 15 | (15 + exponent_a + exponent_b) << 10 | (x + y)
+                cancellations.append((a, b, c))
+
+    # each case fills two neighbouring quads, so that both quad slots of a beat and every lane of
+    # the datapath meet it
+    cases = zero_products + cancellations
+    per_register = QUADS // 2
+    for number, index in enumerate(range(0, len(cases), per_register)):
+        chunk = cases[index:index + per_register]
+        wave = number % WAVES
+        base = 4 * (number // WAVES % 8)
+        lanes = [chunk[lane // 8 % len(chunk)] for lane in range(32)]
+        for operand in range(3):
+            stream.fill_register(wave, base + operand, [entry[operand] for entry in lanes])
+        stream.issue(Instruction(FMA, wave, base + 3, base, base + 1, base + 2, 0xFFFFFFFF))
+        if number % (8 * WAVES) == 8 * WAVES - 1 or index + per_register >= len(cases):
+            stream.barrier()
+            for register in range(3, 32, 4):
+                for wave in range(WAVES):
+                    if stream.registers.defined(wave, register, 0):
+                        stream.read_register(wave, register)
+            stream.barrier()
+
     stream.sustained(64)
     stream.counter_check()
     return stream
@@ -719,7 +826,7 @@ def make_core_reset():
     stream.sustained(64, first=8, last=56)
     stream.counter_check()
 
-    phases = [(26, 60), (90, 200), (154, 10), (230, 128), (128, 240), (5, 90)]
+    phases = [(26, 60), (90, 200), (154, 10), (230, 128), (128, 240), (5, 90), (200, 30)]
     for index, (assert_phase, release_phase) in enumerate(phases):
         stream.config(issue_gap=10, fill_gap=20, readout_gap=20, ready_low=30, ready_mode=READY_RANDOM)
         random_traffic(stream, 60, waves, registers)
@@ -735,8 +842,12 @@ def make_core_reset():
         stream.core_reset(delay=generator.randrange(0, 12), assert_phase=assert_phase,
                           hold=hold, release_phase=release_phase)
 
-        # an access on every port in the first cycle after the reset
+        # an access on every port in the first cycle after the reset, and after the last reset a
+        # timed instruction ahead of them, which must find the block idle
         stream.config()
+        if index == len(phases) - 1:
+            wave = generator.choice([wave for wave in waves if all(stream.defined(wave, register) for register in (0, 2, 4))])
+            stream.issue(Instruction(FMA, wave, 6, 0, 2, 4, 0xFFFFFFFF), ISOLATED | IMMEDIATE)
         defined = [(wave, register) for wave in waves for register in registers if stream.defined(wave, register)]
         wave, register = generator.choice(defined)
         others = [entry for entry in defined if entry[0] == wave and entry[1] != register]
@@ -804,6 +915,16 @@ def make_cfg_reset():
         stream.barrier()
         stream.counter_check()
 
+    # in test mode the pin resets CTRL without the synchronizer
+    stream.csr_write(CTRL, 0x0)
+    stream.csr_read(CTRL)
+    stream.test_mode_reset(hold=12, core=False, register_port=True)
+    stream.csr_read(CTRL, need_issued=0)
+    stream.config(issue_gap=5, fill_gap=20, readout_gap=20)
+    random_traffic(stream, 60, waves, registers)
+    stream.config()
+    stream.counter_check()
+    stream.read_sample(160, waves, registers)
     stream.barrier()
     return stream
 

@@ -29,10 +29,13 @@ module albite_eu_tb;
   localparam logic [7:0] FLAG_ISOLATED = 8'h01;
   localparam logic [7:0] FLAG_WINDOW_START = 8'h02;
   localparam logic [7:0] FLAG_WINDOW_END = 8'h04;
+  localparam logic [7:0] FLAG_IMMEDIATE = 8'h08;
+  localparam logic [7:0] FLAG_BOUNDED = 8'h10;
   localparam logic [7:0] FLAG_UNCHECKED = 8'h01;
   localparam logic [7:0] FLAG_RATE_START = 8'h02;
   localparam logic [7:0] FLAG_RATE_END = 8'h04;
   localparam logic [7:0] FLAG_SAME_EDGE = 8'h08;
+  localparam logic [7:0] FLAG_HOLD_CHECK = 8'h10;
   localparam logic [7:0] FLAG_EXACT = 8'h01;
   localparam logic [7:0] FLAG_NONZERO = 8'h02;
   localparam logic [7:0] FLAG_IN_CORE_RESET = 8'h08;
@@ -55,6 +58,8 @@ module albite_eu_tb;
   localparam int STALL_LIMIT = 5000;
   localparam int READOUT_BOUND = 64;
   localparam int FILL_READY_BOUND = 64;
+  localparam int FILL_HOLD_CYCLES = 8;
+  localparam int DISPATCH_TO_COMPLETION = 6;
   localparam int ISOLATED_QUIET = 16;
   localparam real CFG_PERIOD_NS = 4.004;
   localparam real CFG_START_NS = 1.37;
@@ -193,7 +198,7 @@ module albite_eu_tb;
   function automatic bit blocks_csr(int index);
     logic [7:0] kind;
     kind = kind_of(index);
-    return kind == KIND_END || kind == KIND_BARRIER || kind == KIND_CFG_RESET;
+    return kind == KIND_END || kind == KIND_BARRIER || kind == KIND_CFG_RESET || kind == KIND_TEST_MODE_RESET;
   endfunction
 
   // clocks and reset pins
@@ -407,6 +412,8 @@ module albite_eu_tb;
   int wait_left = 0;
   int last_ready_low_edge = 0;
   int fill_ready_low_run = 0;
+  int hold_check_fill_edge = 0;
+  int hold_check_until = 0;
 
   bit issue_busy = 0;
   bit fill_busy = 0;
@@ -431,6 +438,8 @@ module albite_eu_tb;
   int fill_rate_start_count = 0;
   int readout_rate_start_edge = 0;
   int readout_rate_start_count = 0;
+  int fill_rate_minimum = 0;
+  int readout_rate_minimum = 0;
 
   int window_start_edge = 0;
   int window_beats = 0;
@@ -538,6 +547,7 @@ module albite_eu_tb;
     previous_stall_cycles = stall_cycles;
     stall_cycles = 0;
     fill_ready_low_run = 0;
+    hold_check_until = 0;
     if (window_open) begin
       report_error("measurement window cut by a core reset");
       window_open = 0;
@@ -591,6 +601,17 @@ module albite_eu_tb;
     completed_count++;
     progress_edge = core_edge;
     beat_bounds(word[31:0], instruction_accept_time[number], $realtime, minimum, maximum);
+
+    // an operand read goes ahead of fills once it has waited eight cycles, so a fill stream in its
+    // bank delays an instruction by far less than the read-out bound
+    if (has_flag(record, FLAG_BOUNDED)) begin
+      $display("instruction %0d completed %0d cycles after its acceptance, against a fill stream",
+               number, core_edge - instruction_accept_edge[number]);
+      if (core_edge - instruction_accept_edge[number] > READOUT_BOUND) begin
+        report_error($sformatf("instruction %0d completed %0d cycles after its acceptance, beyond %0d",
+                               number, core_edge - instruction_accept_edge[number], READOUT_BOUND));
+      end
+    end
 
     if (has_flag(record, FLAG_ISOLATED)) begin
       if (minimum != maximum) begin
@@ -665,14 +686,15 @@ module albite_eu_tb;
     if (has_flag(record, FLAG_RATE_START)) begin
       readout_rate_start_edge = core_edge;
       readout_rate_start_count = readouts_returned;
+      readout_rate_minimum = int'(address[63:48]);
     end
     if (has_flag(record, FLAG_RATE_END)) begin
       rate = real'(readouts_returned - readout_rate_start_count) / real'(core_edge - readout_rate_start_edge);
       $display("read-out rate %0.3f quads a cycle", rate);
       readout_rate_min = readout_rate_seen && readout_rate_min < rate ? readout_rate_min : rate;
       readout_rate_seen = 1;
-      if (rate * 1000.0 < real'(address[63:48]) - 0.5) begin
-        report_error($sformatf("read-out rate %0.3f below %0.3f", rate, address[63:48] / 1000.0));
+      if (rate * 1000.0 < real'(readout_rate_minimum) - 0.5) begin
+        report_error($sformatf("read-out rate %0.3f below %0.3f", rate, readout_rate_minimum / 1000.0));
       end
     end
   endtask
@@ -819,26 +841,45 @@ module albite_eu_tb;
     join_none
   endtask
 
-  // with test_mode high the pin reaches the logic without the synchronizer, so the ports close at once
+  // with test_mode high each pin reaches its logic without the synchronizer, so the ports close at once
   task automatic start_test_mode_reset(int index);
-    core_reset_active = 1;
-    core_pin_released = 0;
+    logic [63:0] settings;
+    settings = word_b_of(index);
     test_mode_reset_done = 0;
-    core_resets++;
+    if (settings[16]) begin
+      core_reset_active = 1;
+      core_pin_released = 0;
+      core_resets++;
+    end
+    if (settings[17]) begin
+      cfg_resets++;
+    end
     fork
       begin
         test_mode = 1;
         @(posedge core_clk);
         #(clear_of_edges(core_period_ns * 0.3) * 1ns);
-        core_rst_n = 0;
+        if (settings[16]) begin
+          core_rst_n = 0;
+        end
+        if (settings[17]) begin
+          cfg_rst_n = 0;
+          cfg_reset_pin_time = $realtime;
+        end
         #(core_period_ns * 0.1 * 1ns);
-        if (iss_ready !== 1'b0 || fill_ready !== 1'b0 || rdo_req_ready !== 1'b0) begin
+        if (settings[16] && (iss_ready !== 1'b0 || fill_ready !== 1'b0 || rdo_req_ready !== 1'b0)) begin
           report_error("core ports still open after the core pin fell in test mode");
         end
-        repeat (int'(word_b_of(index)[15:0])) @(posedge core_clk);
+        repeat (int'(settings[15:0])) @(posedge core_clk);
         #(clear_of_edges(core_period_ns * 0.3) * 1ns);
-        core_rst_n = 1;
-        core_pin_released = 1;
+        if (settings[16]) begin
+          core_rst_n = 1;
+          core_pin_released = 1;
+        end
+        if (settings[17]) begin
+          cfg_rst_n = 1;
+          repeat (4) @(posedge cfg_clk);
+        end
         repeat (4) @(posedge core_clk);
         @(negedge core_clk);
         test_mode = 0;
@@ -893,7 +934,7 @@ module albite_eu_tb;
               quiet_cycles = 0;
               return;
             end
-            if (quiet_cycles < ISOLATED_QUIET) begin
+            if (quiet_cycles < ISOLATED_QUIET && !has_flag(control_cursor, FLAG_IMMEDIATE)) begin
               quiet_cycles++;
               return;
             end
@@ -1000,8 +1041,11 @@ module albite_eu_tb;
     if (issued_count != retired_count) begin
       stall_cycles++;
     end
+    // a fill that waits on a stalled store path may hold fill_ready low for longer
     if (!core_in_reset && core_edge > core_open_edge) begin
-      if (fill_ready !== 1'b1) begin
+      if (fill_ready !== 1'b1 && last_ready_low_edge >= core_edge - 1) begin
+        fill_ready_low_run = 0;
+      end else if (fill_ready !== 1'b1) begin
         fill_ready_low_run++;
         if (fill_ready_low_run > fill_ready_low_max) begin
           fill_ready_low_max = fill_ready_low_run;
@@ -1012,6 +1056,15 @@ module albite_eu_tb;
       end else begin
         fill_ready_low_run = 0;
       end
+    end
+
+    // a fill may hold dispatch only once it has waited eight cycles, and a one-beat instruction
+    // completes six cycles after dispatch, so the stream that writes its bank keeps completing one
+    // instruction a cycle through the fourteenth edge. The check stops one edge short of that.
+    if (core_edge <= hold_check_until && cmp_valid !== 1'b1 && !core_in_reset) begin
+      report_error($sformatf("no completion at edge %0d, %0d cycles after a fill was accepted in a bank that the instructions write",
+                             core_edge, core_edge - hold_check_fill_edge));
+      hold_check_until = 0;
     end
 
     // what the bench gives at the coming edge
@@ -1049,12 +1102,17 @@ module albite_eu_tb;
         report_error($sformatf("fill record %0d was not accepted on the edge of its read-out", cursor_fill));
       end
       fills_accepted++;
+      if (has_flag(cursor_fill, FLAG_HOLD_CHECK)) begin
+        hold_check_fill_edge = core_edge;
+        hold_check_until = core_edge + FILL_HOLD_CYCLES + DISPATCH_TO_COMPLETION - 1;
+      end
       if (has_flag(cursor_fill, FLAG_RATE_START)) begin
         fill_rate_start_edge = core_edge;
         fill_rate_start_count = fills_accepted;
+        fill_rate_minimum = int'(word_b_of(cursor_fill)[63:48]);
       end
       if (has_flag(cursor_fill, FLAG_RATE_END)) begin
-        report_fill_rate(word_b_of(cursor_fill)[63:48]);
+        report_fill_rate();
       end
       fill_busy = 0;
       cursor_fill++;
@@ -1086,14 +1144,14 @@ module albite_eu_tb;
     end
   endtask
 
-  task automatic report_fill_rate(logic [15:0] minimum);
+  task automatic report_fill_rate();
     real rate;
     rate = real'(fills_accepted - fill_rate_start_count) / real'(core_edge - fill_rate_start_edge);
     $display("fill rate %0.3f quads a cycle", rate);
     fill_rate_min = fill_rate_seen && fill_rate_min < rate ? fill_rate_min : rate;
     fill_rate_seen = 1;
-    if (rate * 1000.0 < real'(minimum) - 0.5) begin
-      report_error($sformatf("fill rate %0.3f below %0.3f", rate, minimum / 1000.0));
+    if (rate * 1000.0 < real'(fill_rate_minimum) - 0.5) begin
+      report_error($sformatf("fill rate %0.3f below %0.3f", rate, fill_rate_minimum / 1000.0));
     end
   endtask
 
