@@ -1,0 +1,28 @@
+# corners timed from the clock tree on
+set corners {slow typical fast}
+
+# Clock wires are estimated on M5 (19 ohm/um), near what the upper clock
+# nets are routed on, rather than at the platform's blended 51 ohm/um.
+set clock_wire_layer M5
+
+# trunk from the southwest pin to the centre of the core
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+
+# tree below the trunk
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 25
+set clock_max_slew 50
+
+# Leaves are kept small and short. A bank's read-data register spans the
+# height of its SRAM, and one leaf of 64 of them reached 56 ps of slew at
+# typical, near the limit of 60.
+set leaf_size 48
+set leaf_diameter 30
+
+# SRAM clock pins, each behind a buffer of its own
+set macro_clock_pin clk
+set macro_clock_buffer BUFx6f_ASAP7_75t_SL
+
+# repair after the tree
+set setup_margin 20
+set hold_margin 10

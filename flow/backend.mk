@@ -1,0 +1,68 @@
+BACKEND_THREADS ?= 8
+BACKEND_SETTINGS := $(TOOL_VERSIONS) threads $(BACKEND_THREADS)
+BACKEND_SCRIPTS := $(LAYOUT_SCRIPTS) flow/lib/corners.tcl $(BLOCK_DIR)/clock.tcl
+SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
+PYTHON ?= python3
+
+.PHONY: clock_tree global_route detail_route eco finish gds routed_picture layout
+
+clock_tree: $(BUILD)/clock_tree/$(DESIGN).odb
+global_route: $(BUILD)/global_route/$(DESIGN).odb
+detail_route: $(BUILD)/detail_route/$(DESIGN).odb
+eco: $(BUILD)/eco/$(DESIGN).odb
+finish: $(BUILD)/final/$(DESIGN).odb
+gds: $(BUILD)/final/$(DESIGN).gds
+routed_picture: $(BUILD)/routed.png
+layout: gds routed_picture
+
+# The layout stages from the clock tree on run on more threads than those
+# before them. The count is private to each target, so that a stage that
+# these rebuild keeps its own.
+BACKEND_STAGES := clock_tree global_route detail_route eco final
+$(foreach stage,$(BACKEND_STAGES),$(BUILD)/$(stage)/$(DESIGN).odb): private THREADS = $(BACKEND_THREADS)
+
+# clock trees, then setup and hold repair at every corner
+$(STAMPS)/clock_tree: $(BUILD)/detail_place/$(DESIGN).odb FORCE
+	$(call stamp,$< $(BACKEND_SCRIPTS) flow/lib/clock_tree.tcl $(wildcard $(LAYOUT_HOOKS)/clock_tree.tcl),$(BACKEND_SETTINGS) $(LAYOUT_MODE))
+
+$(BUILD)/clock_tree/$(DESIGN).odb: $(STAMPS)/clock_tree
+	$(call layout,clock_tree,$(LAYOUT_MODE))
+
+# global route, with repair on its parasitics
+$(STAMPS)/global_route: $(BUILD)/clock_tree/$(DESIGN).odb FORCE
+	$(call stamp,$< $(BACKEND_SCRIPTS) $(BLOCK_DIR)/route.tcl flow/lib/global_route.tcl,$(BACKEND_SETTINGS) $(LAYOUT_MODE))
+
+$(BUILD)/global_route/$(DESIGN).odb: $(STAMPS)/global_route
+	$(call layout,global_route,$(LAYOUT_MODE))
+
+# detailed route and antenna check
+$(STAMPS)/detail_route: $(BUILD)/global_route/$(DESIGN).odb FORCE
+	$(call stamp,$< $(BACKEND_SCRIPTS) $(BLOCK_DIR)/route.tcl flow/lib/detail_route.tcl,$(BACKEND_SETTINGS) $(LAYOUT_MODE))
+
+$(BUILD)/detail_route/$(DESIGN).odb: $(STAMPS)/detail_route
+	$(call layout,detail_route,$(LAYOUT_MODE))
+
+# last repairs on extracted wires, in the functional and shift modes as
+# sign-off times them
+$(STAMPS)/eco: $(BUILD)/detail_route/$(DESIGN).odb FORCE
+	$(call stamp,$< $(BACKEND_SCRIPTS) $(SHIFT_SDC) $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/eco.tcl flow/lib/eco.tcl,$(BACKEND_SETTINGS) $(REPORT_MODE))
+
+$(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco
+	$(call layout,eco,$(REPORT_MODE))
+
+# fillers, and the final database, DEF, netlist and SPEF in final/, with
+# the stage's log and reports in finish/
+$(STAMPS)/finish: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$< $(BACKEND_SCRIPTS) $(SHIFT_SDC) $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/eco.tcl flow/lib/finish.tcl,$(BACKEND_SETTINGS) $(REPORT_MODE))
+
+$(BUILD)/final/$(DESIGN).odb: $(STAMPS)/finish
+	$(call layout,finish,$(REPORT_MODE))
+
+$(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
+
+# the GDS, merged by KLayout from the final DEF and the cell libraries
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/lib/stream_gds.py
+	$(PYTHON) flow/lib/stream_gds.py @$(BUILD)/finish/stream.args > $(BUILD)/finish/stream.log 2>&1
+
+$(BUILD)/routed.png: $(BUILD)/final/$(DESIGN).odb flow/lib/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/routed_picture.tcl > $(BUILD)/routed_picture.log 2>&1

@@ -1,0 +1,70 @@
+source flow/lib/load.tcl
+source flow/lib/corners.tcl
+source $block_dir/clock.tcl
+load_stage_corners detail_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+
+proc location {x y} {
+  list [format %.3f [microns $x]] [format %.3f [microns $y]]
+}
+
+# trunk from the pin to a buffer at the centre of the core, which drives the tree
+set core [$block getCoreArea]
+set centre_location [location [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set centre [insert_buffer -net [get_nets -of_objects [get_ports core_clk]] -buffer_cell $trunk_buffer \
+  -location $centre_location -buffer_name clock_centre -net_name clock_tap]
+detailed_placement
+[sta::sta_to_db_inst $centre] setPlacementStatus FIRM
+
+# The builder would give the SRAM clock pins a tree of their own, ahead of
+# the registers. Each pin gets a buffer of its own in the channel instead,
+# which the builder balances with the registers like a clock gate. Hanging
+# the pins on the finished tree is no better here, because every leaf near
+# the eastern SRAMs lies behind a clock gate.
+set macro_clock_pins {}
+foreach master $macro_cells {
+  lappend macro_clock_pins {*}[get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $master" *] \
+    -filter "name == $macro_clock_pin"]
+}
+foreach pin $macro_clock_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macro_box [[$iterm getInst] getBBox]
+  set side [expr {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? 1 : -1}]
+  set offset [expr {$side * [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]}]
+  insert_buffer -load_pins [list $pin] -buffer_cell $macro_clock_buffer \
+    -location [location [expr {$pin_x + $offset}] $pin_y] -buffer_name macro_clock -net_name macro_clock
+}
+detailed_placement
+
+# The bounds on skew and slew are options of the router's own, so they come
+# from its hook. A plain OpenROAD run builds the tree without them.
+set tree_limits {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)/clock_tree.tcl
+}
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $trunk_buffer \
+  -sink_clustering_size $leaf_size -sink_clustering_max_diameter $leaf_diameter {*}$tree_limits
+report_cts -out_file $build_dir/clock_tree/tree.rpt
+
+# timing with the tree, and port budgets from its mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_corners $build_dir/clock_tree before_repair
+
+repair_design
+report_fanout_tree scan_en
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+save_stage clock_tree
+estimate_parasitics -placement
+report_corners $build_dir/clock_tree after_repair

@@ -1,0 +1,43 @@
+source flow/lib/load.tcl
+source flow/lib/corners.tcl
+source $block_dir/clock.tcl
+source $block_dir/route.tcl
+source $block_dir/eco.tcl
+load_stage_corners eco
+set ::clock_tree_built 1
+foreach {mode sdc} $eco_modes {
+  add_mode $mode $sdc
+}
+
+# every row filled, as the DRC deck wants, with the taps kept
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# The netlist leaves the fillers out, since they have no function. The
+# database and DEF are written ahead of extraction, which drops the router's
+# patches from the database.
+set final_dir $build_dir/final
+set report_dir $build_dir/finish
+file mkdir $final_dir
+write_db $final_dir/$design.odb
+write_def $final_dir/$design.def
+write_verilog -remove_cells $filler_cells $final_dir/$design.v
+
+extract_wires $final_dir/$design.spef
+report_corners $report_dir final
+
+# arguments of the GDS merge, which runs outside this session
+set arguments [open $report_dir/stream.args w]
+puts $arguments "--def\n$final_dir/$design.def\n--tech\n$layer_map_file"
+foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
+  puts $arguments "--lef\n$lef"
+}
+foreach gds $cell_gds_files {
+  puts $arguments "--gds\n$gds"
+}
+foreach macro $macro_cells {
+  puts $arguments "--abstract\n$macro"
+}
+puts $arguments "--output\n$final_dir/$design.gds"
+close $arguments
