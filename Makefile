@@ -38,7 +38,7 @@ LAYOUT_SETTINGS := $(TOOL_VERSIONS) threads $(THREADS) $(LAYOUT_MODE)
 .DELETE_ON_ERROR:
 CI_STEPS := ci-function ci-flow ci-equivalence ci-early ci-floorplan
 
-.PHONY: all synth outline floorplan grid place report check equivalence ci $(CI_STEPS) clean FORCE
+.PHONY: all synth outline floorplan grid place report check equivalence ci $(CI_STEPS) test-lane test-lanes4 final signoff clean FORCE
 
 all: report
 
@@ -133,6 +133,38 @@ ci-early: $(BUILD)/detail_place/$(DESIGN).odb
 
 ci-floorplan: $(BUILD)/detail_place/$(DESIGN).odb
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# the lane's unit test, and the testbench against the block at LANES = 4
+LANE_FILES := rtl/eu_lane.sv rtl/eu_lane_special.sv rtl/eu_lane_multiply.sv rtl/eu_lane_add.sv rtl/eu_lane_round.sv \
+  rtl/eu_clock_gate.sv tb/cells/ICGx2_ASAP7_75t_L.sv
+LANES4_RUNS := workload convergent directed fp_corners fill_readout enables core_reset cfg_reset
+
+test-lane:
+	verilator --binary --timing -Wno-fatal --top eu_lane_tb -Mdir build/tests/lane -o lane_tb \
+	  tests/lane/eu_lane_tb.sv $(LANE_FILES) > build/tests/lane.build.log 2>&1 || (cat build/tests/lane.build.log; false)
+	build/tests/lane/lane_tb > build/tests/lane.log 2>&1; grep -E '^[0-9]+ passed, [0-9]+ failed$$' build/tests/lane.log | tee /dev/stderr | grep -q ' 0 failed$$'
+
+test-lanes4:
+	verilator --binary --timing -Wno-fatal --top albite_eu_tb -DDUT=albite_eu_lanes4 -DDUT_LANES=4 \
+	  -Mdir build/tests/lanes4 -o bench rtl/*.sv tb/cells/*.sv tests/lanes4/albite_eu_lanes4.sv tb/albite_eu_tb.sv \
+	  > build/tests/lanes4.build.log 2>&1 || (cat build/tests/lanes4.build.log; false)
+	@for run in $(LANES4_RUNS); do \
+	  build/tests/lanes4/bench +test=$$run +period_ns=1 > build/tests/lanes4.$$run.log 2>&1; \
+	  grep -h -E '^FIGURE|^BENCH' build/tests/lanes4.$$run.log | sed "s/^/$$run: /"; \
+	  grep -q '^BENCH PASS' build/tests/lanes4.$$run.log || exit 1; \
+	done
+
+build/tests:
+	mkdir -p $@
+
+test-lane test-lanes4: | build/tests
+
+# whole layout, then sign-off and the project's own checks
+final: gds routed_picture
+
+signoff: final
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) > build/signoff.log 2>&1; status=$$?; tail -n 40 build/signoff.log; \
+	  $(MAKE) --no-print-directory checks; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)
