@@ -111,6 +111,8 @@ are the AND of their register and the synchronized reset of their domain.
      - in, out
      - 16, 16
      - Scan chains 0 to 14 on ``core_clk`` and chain 15 on ``cfg_clk``.
+       In functional operation ``scan_out`` shows the last flip-flop of each
+       chain and carries no meaning.
 
 Issue word
 ----------
