@@ -238,8 +238,35 @@ The core is a rectangle at 1.3:1 (width to height), sized for 48% utilization
 (standard cells, taps and macros over the core area) from the first synthesized
 netlist with scan flip-flops. With the plan's 45,000 cells at about 0.13 um2
 (5,900 um2) and eight SRAMs of 16.72 x 42.0 um (5,618 um2), the core is near
-24,000 um2, or 177 x 136 um. The outline is fixed at RTL freeze, and the
-figures measured on the netlist are in the run records.
+24,000 um2, or 177 x 136 um.
+
+The RTL is frozen at the RTL of commit 4223b3e, and the outline with it. The
+frozen netlist has 33,520 cells with every functional flip-flop counted at the
+area of its scan twin (5,461 um2), 3,204 taps (93 um2) and the eight SRAMs
+(5,618 um2), 11,172 um2 in all. At 48% that asks for 23,275 um2. The core
+height is an odd multiple of 1.08 um, so that the pins of the SRAMs mirrored
+at the north edge stay on their M4 tracks, and the width a multiple of
+0.432 um. The nearest such outline at 1.3:1 is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 175.392
+     - 132.840
+     - 23,299
+   * - Die (2.16 um margin)
+     - 179.712
+     - 137.160
+     - 24,649
+
+After freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
 The SRAMs stand upright in two rows of four, along the north and south core
 edges and flush with them, so that no short row is left beside a macro. Each

@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS in the ``func``
+mode unless a row says otherwise. Each run's record is the ``.rst`` file of its
+name in this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 10 10 10 10 10 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `placement-1 <placement-1.rst>`_
+     - 965c354
+     - detailed placement
+     - +44.6
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 5,702
+   * - `route-1 <route-1.rst>`_
+     - c004a49
+     - GDS, sign-off subset
+     - +52.5
+     - 0
+     - +7.6
+     - 0
+     - 1,139 in 2 rules
+     - not kept
+   * - `signoff-1 <signoff-1.rst>`_
+     - 1cde9bb
+     - whole sign-off
+     - +55.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,224
+
+WNS, TNS and hold of the routed runs are sign-off's, at its worst mode and
+corner. Area is the standard-cell area without taps, filler and decap; the
+core is 23,299 um2 in every run.
