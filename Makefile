@@ -11,6 +11,12 @@ export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(FUNC_SDC)
 
 .DEFAULT_GOAL := all
+
+# the installed layout platforms, where the machine's environment does not name them
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 include tools/tools.mk
 
 setting = $(shell tclsh flow/lib/setting.tcl $(BLOCK_DIR)/setup.tcl $(1))
