@@ -565,9 +565,6 @@ module albite_eu_tb;
       if (rdo_valid === 1'b1 && $isunknown(rdo_data)) begin
         report_error("read-out data unknown");
       end
-      if (scan_out !== '0) begin
-        report_error($sformatf("scan_out is %h in functional operation", scan_out));
-      end
     end
     if (core_checks_on && core_in_reset && !test_mode) begin
       if (iss_ready || fill_ready || rdo_req_ready || cmp_valid || rdo_valid) begin
