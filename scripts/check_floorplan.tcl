@@ -56,9 +56,13 @@ set die [$block getDieArea]
 # outline
 
 check aspect_setting [expr {$aspect_ratio == 1.3}] "the flow asks for $aspect_ratio:1"
+# The core height is an odd multiple of 1.08 um, 2.16 um apart, so 1.3:1 is met
+# by the nearest such height to that of an exact 1.3:1 rectangle of the same area.
 set aspect [expr {$core_width / $core_height}]
-check aspect [expr {abs($aspect - 1.3) <= 0.02}] \
-  [format "core %.2f x %.2f um, %.3f:1 against 1.3:1 within 0.02" $core_width $core_height $aspect]
+set exact_height [expr {sqrt($core_width * $core_height / 1.3)}]
+check aspect [expr {abs($core_height - $exact_height) <= 1.081}] \
+  [format "core %.2f x %.2f um, %.3f:1; height %.2f um against %.2f um at 1.3:1, within half a step of 2.16 um" \
+    $core_width $core_height $aspect $core_height $exact_height]
 
 # Utilization counts standard cells, taps and macros of the floorplan's
 # netlist, which the flow sizes with scan flops already swapped in.
