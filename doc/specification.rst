@@ -308,9 +308,15 @@ Clock tree
 ~~~~~~~~~~
 
 The ``core_clk`` root is the southwest corner, where the shader core's spine
-taps it. A trunk runs toward the centre of the block and the tree below it is
-built by the tree builder, with the SRAM clock pins hung on the register tree
-so that the macros and their registers are balanced. Insertion delay is at most
+taps it. A trunk buffer placed toward the centre of the block drives the tree
+below it, which the tree builder makes from leaves of at most 48 sinks within
+30 um. Each SRAM clock pin gets a buffer of its own in its channel before the
+tree is built, and the tree builder balances it like a clock gate, so the
+macros arrive inside the spread of their registers. Hanging the SRAM pins on
+the finished register tree was tried first and left the eastern SRAMs about
+30 ps late, because the leaves near them are all behind clock gates. The
+tree's clock wires are estimated on M5, and the router puts the trunk's long
+east-west leg on M6 and its north-south leg on M7. Insertion delay is at most
 350 ps and skew at most 80 ps at every corner, over every sink, registers and
 SRAM clock pins alike.
 
