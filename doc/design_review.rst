@@ -87,7 +87,7 @@ First review
      - Minor
      - None to the limits. An own script measures both over every sink,
        SRAM clock pins included, at every corner, and a miss stays pending.
-     - Clock script after the tree
+     - The clock-tree check on the final layout (``runs/signoff-2.rst``)
 
 Second review
 -------------

@@ -30,6 +30,13 @@ Views
 
 The Makefile builds every view from the committed sources (``make views``).
 
+The timing models already hold the block's 5% derates, and 10% on the SRAMs,
+so the level above should not derate their arcs again. The resets and the
+register-port crossing appear in them as ordinary checks against their
+clocks, which is stricter than the block's own bounds on them. There is no
+model of the ``shift`` mode. One SPEF serves both corners, because the kit has
+one set of extraction rules.
+
 Clocks and resets
 -----------------
 

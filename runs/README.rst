@@ -45,6 +45,15 @@ name in this folder.
      - 0
      - 0
      - 6,224
+   * - `signoff-2 <signoff-2.rst>`_
+     - adbe06d
+     - whole sign-off, PASS
+     - +55.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,224
 
 WNS, TNS and hold of the routed runs are sign-off's, at its worst mode and
 corner. Area is the standard-cell area without taps, filler and decap; the
