@@ -46,7 +46,7 @@ CI_STEPS := ci-function ci-flow ci-equivalence ci-early ci-floorplan
 
 .PHONY: all synth outline floorplan grid place report check equivalence ci $(CI_STEPS) test-lane test-lanes4 final signoff clean FORCE
 
-all: report
+all: report final views
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
@@ -168,7 +168,7 @@ test-lane test-lanes4: | build/tests
 # whole layout, then sign-off and the project's own checks
 final: gds routed_picture
 
-signoff: final
+signoff: final views
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) > build/signoff.log 2>&1; status=$$?; tail -n 40 build/signoff.log; \
 	  $(MAKE) --no-print-directory checks; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
