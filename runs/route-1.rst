@@ -72,9 +72,9 @@ never timed those paths, because the layout constraints cut hold on the reset
 pins. The ECO stage now times ``shift`` as well as ``func``, and sign-off then
 read setup +52.5 ps (func, SS) and hold +7.6 ps (shift, FF).
 
-In laypnr, extract_parasitics alone reached the timer as zero wire load, so
-the first figures called extracted were not. The flow now writes a SPEF and
-reads it back for each corner.
+In the place-and-route tool, extract_parasitics alone reached the timer as
+zero wire load, so the first figures called extracted were not. The flow now
+writes a SPEF and reads it back for each corner.
 
 Sign-off and what failed
 ------------------------
