@@ -49,6 +49,13 @@ of ``core_clk`` 181.5 to 220.9 ps and skew 39.4 ps at SS over 7,243 sinks
 shifted (481 or 482 flops on each ``core_clk`` chain, 38 on the ``cfg_clk``
 one); no control output unknown after reset in the four-state run.
 
+``make signoff`` then ran from a clean checkout of commit adbe06d, with an
+empty build folder. The rebuilt layout gave the same final timing report to
+the picosecond, sign-off gave SIGNOFF PASS again (29 checks passed, five not
+applicable, record within its 2% of ``runs/signoff.csv``), and the four own
+checks passed with the same figures. The whole command took 52 minutes on
+four threads for sign-off and eight for the stages after placement.
+
 Not judged by this run: the DRC deck sampled 51 of the die's 252 windows.
 Power and IR drop rest on the SRAMs' Liberty power and on activity from a
 simulation without cell delays. Paths through the SRAMs rest on their
