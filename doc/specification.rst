@@ -277,12 +277,15 @@ SRAM needs 50 ps of hold at every corner. Rows shorter than 14 um beside a
 macro get no taps, which is why the channels are not narrower. A row of four
 is then 107 um of the 177 um core width.
 
-The band between the rows holds the crossbar and the collectors in its middle,
-lanes 0 to 3 to the west and lanes 4 to 7 to the east, so that the macros
-surround the lanes. Issue, beat pack and the arbiter sit in the west of the
-band next to the issue pins. Fill and read-out sit in the north gap between
-the pairs, under their pins. The register port sits in the south gap, near its
-pins.
+The band between the rows holds the crossbar, the collectors and the lanes,
+so that the macros surround the lanes. Each bank's request, read-data and
+write-data registers are held in its SRAM channel by a placement region. The
+rest of the logic is placed freely, and the placer puts the lanes in a ring
+around the crossbar, with issue, beat pack and the arbiter toward the issue
+pins, fill and read-out under the north pins and the register port near the
+south pins. Guiding lanes 0 to 3 to the west and lanes 4 to 7 to the east, as
+first planned, split the crossbar's fan-out across the band, cost 207 ps of
+slack and put 7% of the die over routing capacity, so it was dropped.
 
 .. list-table::
    :header-rows: 1
