@@ -72,3 +72,21 @@ min = 0.6
 [[goal]]
 figure = "bench_max_writeback_cycles"   # FIGURE writeback_cycles, worst over the runs
 max = 11
+
+# The outline, fixed at RTL freeze: 48% utilization of the frozen netlist with
+# its scan flops, at 1.3:1 with the height on the row grid. Core 175.392 x
+# 132.840 um inside a 2.16 um margin.
+[[goal]]
+figure = "die_area_um2"
+min = 24649
+max = 24650
+
+[[goal]]
+figure = "die_width_um"
+min = 179.70
+max = 179.72
+
+[[goal]]
+figure = "die_height_um"
+min = 137.15
+max = 137.17
