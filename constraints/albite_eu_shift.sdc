@@ -13,8 +13,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # test pins
 # the reset pins bypass their synchronizers and drive the logic directly
 set_case_analysis 1 [get_ports test_mode]
-# every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
 
 # drive, load and variation
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -67,6 +65,12 @@ set_input_delay {*}$cfg_outside -max 500 [get_ports {scan_in[15]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$cfg_outside -max 500 [get_ports {scan_out[15]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
+
+# scan enable, south edge
+# The tester switches scan_en between shift and capture, so it is timed like
+# the scan inputs to every SE pin and clock-gate test enable.
+set_input_delay {*}$core_outside -max 500 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # resets
 # The reset pins bypass their synchronizers and reach every flop of their domain,
