@@ -5,7 +5,7 @@ set corners {slow typical fast}
 # nets are routed on, rather than at the platform's blended 51 ohm/um.
 set clock_wire_layer M5
 
-# trunk from the southwest pin to the centre of the core
+# trunk buffers at the band's southwest corner and at the centre of the core
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 
 # tree below the trunk
@@ -22,6 +22,11 @@ set leaf_diameter 30
 # SRAM clock pins, each behind a buffer of its own
 set macro_clock_pin clk
 set macro_clock_buffer BUFx6f_ASAP7_75t_SL
+
+# Scan chains are ordered again once the tree is built, leaf by leaf from the
+# latest fast-corner clock arrival to the earliest. A link may run into a leaf
+# clocked this much later than its own (ps).
+set scan_arrival_tolerance 2
 
 # repair after the tree
 set setup_margin 20

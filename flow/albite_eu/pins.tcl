@@ -8,8 +8,12 @@ set band_top [expr {$core_top - $macro_height - $macro_halo}]
 set gap_left [expr {$core_left + $pair_width + $macro_halo}]
 set gap_right [expr {$core_right - $pair_width - $macro_halo}]
 
-# the shader core's spine taps the clock at the southwest corner
-place_pin -pin_name core_clk -layer $pin_layer_horizontal -location [list 0 $band_bottom] \
+# The shader core's spine taps the clock at the southwest corner. The bank in
+# that corner blocks M1 to M4 only, so the pin sits on the west edge in the
+# margin below it, and the trunk climbs over the bank.
+set corner_bank [corner_macro $block]
+set clock_y [microns [expr {([$die yMin] + [[$corner_bank getBBox] yMin]) / 2}]]
+place_pin -pin_name core_clk -layer $pin_layer_horizontal -location [list 0 $clock_y] \
   -force_to_die_boundary
 
 set_io_pin_constraint -pin_names [get_ports {iss_* cmp_* core_rst_n}] \

@@ -10,13 +10,23 @@ proc location {x y} {
   list [format %.3f [microns $x]] [format %.3f [microns $y]]
 }
 
-# trunk from the pin to a buffer at the centre of the core, which drives the tree
+# The trunk climbs from the southwest pin over the corner bank to a buffer at
+# the corner of the band, and runs on from there to a buffer at the centre of
+# the core, which drives the tree. The first buffer keeps the spine's load to
+# one input and the wire over the bank.
 set core [$block getCoreArea]
 set centre_location [location [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set bank_box [[corner_macro $block] getBBox]
+set band_step [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]
+set entry_location [location [expr {[$bank_box xMax] + $band_step}] [expr {[$bank_box yMax] + $band_step}]]
 set centre [insert_buffer -net [get_nets -of_objects [get_ports core_clk]] -buffer_cell $trunk_buffer \
   -location $centre_location -buffer_name clock_centre -net_name clock_tap]
+set entry [insert_buffer -net [get_nets -of_objects [get_ports core_clk]] -buffer_cell $trunk_buffer \
+  -location $entry_location -buffer_name clock_entry -net_name clock_trunk]
 detailed_placement
-[sta::sta_to_db_inst $centre] setPlacementStatus FIRM
+foreach buffer [list $entry $centre] {
+  [sta::sta_to_db_inst $buffer] setPlacementStatus FIRM
+}
 
 # The builder would give the SRAM clock pins a tree of their own, ahead of
 # the registers. Each pin gets a buffer of its own in the channel instead,
@@ -55,6 +65,8 @@ report_cts -out_file $build_dir/clock_tree/tree.rpt
 # timing with the tree, and port budgets from its mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+source flow/lib/scan_order.tcl
 estimate_parasitics -placement
 report_corners $build_dir/clock_tree before_repair
 

@@ -58,3 +58,23 @@ proc scan_candidate {inst} {
   regsub {\$.*} $name {} name
   expr {[dict exists $::scan_flops [[$inst getMaster] getName]] && $name ni $::scan_exclude_modules}
 }
+
+# the macro nearest the die's southwest corner, where the clock enters
+proc corner_macro {block} {
+  set die [$block getDieArea]
+  set nearest {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::macro_cells} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {[$box xMin] - [$die xMin] + [$box yMin] - [$die yMin]}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $inst]
+    }
+  }
+  if {$nearest eq ""} {
+    error "no macro in the block"
+  }
+  lindex $nearest 1
+}

@@ -75,7 +75,7 @@ if {[llength [lsort -unique $stitched]] != [llength $stitched] || [llength $stit
 }
 
 file mkdir $build_dir/scan
-set listing [open $build_dir/scan/chains.txt w]
+set listing [open $build_dir/scan/placed_chains.txt w]
 puts $listing "# chain clock position instance"
 set index 0
 foreach entry $chains {
