@@ -231,6 +231,18 @@ Synchronizer flip-flops are left out of the chains, so no chain ends on a
 synchronizer's first stage. The scan ports stand in the RTL with their outputs
 tied low, so the abstract and the RTL agree.
 
+Once the clock tree is built, each chain keeps its flip-flops and ports and is
+ordered again, one clock leaf at a time, from the latest fast-corner arrival
+to the earliest, with the nearest flip-flop next. A link then never enters a
+leaf clocked more than 2 ps later than the one it leaves, so shift hold needs
+few buffers. The order as built is listed in the scan description
+(``views/albite_eu.scan``).
+
+In the ``shift`` mode ``scan_en`` is an input like the scan inputs, with a
+budget of 500 ps against the mean ``core_clk`` arrival, so its setup and hold
+at every SE pin and clock-gate test enable are signed off at 200 MHz. The
+``func`` mode holds it low.
+
 Floorplan
 ---------
 
@@ -311,7 +323,10 @@ Clock tree
 ~~~~~~~~~~
 
 The ``core_clk`` root is the southwest corner, where the shader core's spine
-taps it. A trunk buffer placed toward the centre of the block drives the tree
+taps it. The pin lies on the west edge in the 2.16 um margin below bank 7,
+which fills the corner and blocks M1 to M4 only. The trunk climbs from the pin
+over bank 7 on M5 to M7 to a buffer at the band's southwest corner, and runs
+from there to a buffer at the centre of the block, which drives the tree
 below it, which the tree builder makes from leaves of at most 48 sinks within
 30 um. Each SRAM clock pin gets a buffer of its own in its channel before the
 tree is built, and the tree builder balances it like a clock gate, so the

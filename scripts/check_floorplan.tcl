@@ -182,7 +182,6 @@ proc pin_edge {bterm} {
 
 set misplaced {}
 set signal_pins 0
-set west_lowest {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -204,21 +203,19 @@ foreach bterm [$block getBTerms] {
   if {$edge ne $planned} {
     lappend misplaced "$name ($edge, planned $planned)"
   }
-  if {$edge eq "west" && $name ne "core_clk"} {
-    set y [[$bterm getBBox] yMin]
-    if {$west_lowest eq "" || $y < $west_lowest} {
-      set west_lowest $y
-    }
-  }
 }
 check pin_edges [expr {[llength $misplaced] == 0}] \
   "[expr {$signal_pins - [llength $misplaced]}] of $signal_pins pins on their planned edges[expr {[llength $misplaced] ? ", off: [lrange $misplaced 0 9]" : ""}]"
 
+# the shader core's spine taps core_clk within a few um of the southwest corner
+set clock_corner_reach 5.0
 set clock_pin [$block findBTerm core_clk]
-set clock_y [microns [[$clock_pin getBBox] yMin]]
-set corner_ok [expr {[pin_edge $clock_pin] eq "west" && $west_lowest ne "" &&
-  [[$clock_pin getBBox] yMax] <= $west_lowest && $clock_y - [microns [$die yMin]] < [microns [$die dy]] / 2}]
-check clock_corner $corner_ok [format "core_clk on the west edge at y %.2f um, south of every other west pin" $clock_y]
+set clock_box [$clock_pin getBBox]
+set clock_x [microns [expr {[$clock_box xMin] - [$die xMin]}]]
+set clock_y [microns [expr {[$clock_box yMin] - [$die yMin]}]]
+set corner_ok [expr {[pin_edge $clock_pin] in {west south} && $clock_x + $clock_y <= $clock_corner_reach}]
+check clock_corner $corner_ok [format "core_clk on the %s edge, %.2f um east and %.2f um north of the southwest corner" \
+  [pin_edge $clock_pin] $clock_x $clock_y]
 
 # layers
 

@@ -62,6 +62,35 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $trunk_buffer \
   -sink_clustering_size $leaf_size -sink_clustering_max_diameter $leaf_diameter {*}$tree_limits
 report_cts -out_file $build_dir/clock_tree/tree.rpt
 
+# The builder buffers the port's net once more, and the nearest free site to
+# the corner for that buffer lies 57 um east along the south edge. The entry
+# buffer already serves the port, so the added one is taken out again.
+set entry_inst [sta::sta_to_db_inst $entry]
+set port_net [[$block findBTerm core_clk] getNet]
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || $inst eq $entry_inst} {
+    continue
+  }
+  if {![get_property [sta::db_to_sta [$inst getMaster]] is_buffer]} {
+    error "core_clk drives [$inst getName], which is no buffer"
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal]} {
+      set buffered [$output getNet]
+    }
+  }
+  foreach load [$buffered getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $port_net
+    }
+  }
+  puts "clock entry: [$inst getName] taken out of the port's net"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $buffered
+}
+
 # timing with the tree, and port budgets from its mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
