@@ -1,31 +1,42 @@
 VIEWS := $(BUILD)/views
 VIEWS_SCRATCH := build/views
 FINAL := $(BUILD)/final/$(DESIGN)
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef _SS.lib _FF.lib .v .spef _func.sdc _shift.sdc .gds)
+TIMING_VIEWS := SS FF shift_SS shift_FF
+COMMITTED_VIEWS := $(DESIGN).lef $(foreach view,$(TIMING_VIEWS),$(DESIGN)_$(view).lib) $(DESIGN).scan
+VIEW_FILES := $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(addprefix $(VIEWS)/$(DESIGN),.v .spef _func.sdc _shift.sdc .gds)
 
-.PHONY: views
+.PHONY: views views-commit pin-table
 
 views: $(VIEWS)/check.log
 
 # abstract and timing models of the final layout
 $(STAMPS)/views: $(FINAL).odb FORCE
-	$(call stamp,$< $(FINAL).spef $(LAYOUT_SCRIPTS) flow/lib/corners.tcl flow/lib/views.tcl,$(TOOL_VERSIONS) $(REPORT_MODE))
+	$(call stamp,$< $(FINAL).spef $(LAYOUT_SCRIPTS) $(SHIFT_SDC) flow/lib/corners.tcl flow/lib/views.tcl,$(TOOL_VERSIONS) $(REPORT_MODE))
 
-# Each corner's model comes from a session of its own, in the functional
-# mode and without the driving cell of the inputs, which would add its delay
-# to every arc. The sessions share the stage's log, so they run in turn.
+# Each model comes from a session of its own, one corner and one mode, and
+# without the driving cell of the inputs, which would add its delay to every
+# arc. The sessions share the stage's log, so they run in turn. Arguments:
+# corner, mode, view name.
 define timing_view
 	@mkdir -p $(VIEWS_SCRATCH)
-	sed '/^\s*set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_SCRATCH)/$(DESIGN)_$(2)_func.sdc
-	$(call layout,views,$(REPORT_MODE) VIEW_CORNER=$(1) VIEW_SCRATCH=$(VIEWS_SCRATCH) SDC_FILE=$(VIEWS_SCRATCH)/$(DESIGN)_$(2)_func.sdc)
-	mv $(VIEWS)/log $(VIEWS)/$(2).log
+	sed '/^\s*set_driving_cell/d' constraints/$(DESIGN)_$(2).sdc > $(VIEWS_SCRATCH)/$(DESIGN)_$(3).sdc
+	$(call layout,views,$(REPORT_MODE) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SCRATCH=$(VIEWS_SCRATCH) \
+	  SDC_FILE=$(VIEWS_SCRATCH)/$(DESIGN)_$(3).sdc)
+	mv $(VIEWS)/log $(VIEWS)/$(3).log
 endef
 
 $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN).lef &: $(STAMPS)/views
-	$(call timing_view,slow,SS)
+	$(call timing_view,slow,func,SS)
 
 $(VIEWS)/$(DESIGN)_FF.lib: $(STAMPS)/views | $(VIEWS)/$(DESIGN)_SS.lib
-	$(call timing_view,fast,FF)
+	$(call timing_view,fast,func,FF)
+
+# scan shift, where both clocks run at 200 MHz and hold binds at FF
+$(VIEWS)/$(DESIGN)_shift_SS.lib: $(STAMPS)/views | $(VIEWS)/$(DESIGN)_FF.lib
+	$(call timing_view,slow,shift,shift_SS)
+
+$(VIEWS)/$(DESIGN)_shift_FF.lib: $(STAMPS)/views | $(VIEWS)/$(DESIGN)_shift_SS.lib
+	$(call timing_view,fast,shift,shift_FF)
 
 # The kit has one set of extraction rules, so one SPEF serves both corners.
 $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds: $(VIEWS)/$(DESIGN)%: $(FINAL)%
@@ -36,11 +47,34 @@ $(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-# pins against the netlist's ports, arcs against each port's clock, and the
-# slow model's clock-to-output and minimum period against the fast one's
+# The chains are traced through the final netlist, since the layout may
+# reorder them after the listing, and must agree with the listing.
+$(VIEWS)/$(DESIGN).scan: $(FINAL).v $(BUILD)/scan/chains.txt $(FUNC_SDC) $(SHIFT_SDC) flow/lib/scan_description.tcl
+	@mkdir -p $(VIEWS)
+	tclsh flow/lib/scan_description.tcl $(FINAL).v $(BUILD)/scan/chains.txt $(FUNC_SDC) $(SHIFT_SDC) $@ \
+	  > $(VIEWS)/scan.log 2>&1; status=$$?; cat $(VIEWS)/scan.log; exit $$status
+
+# a mode's models and the constraints that their sessions read, at SS and FF
+model_group = $(1) $(foreach corner,SS FF,$(VIEWS)/$(DESIGN)_$(2)$(corner).lib $(VIEWS_SCRATCH)/$(DESIGN)_$(2)$(corner)_read.sdc)
+
+# pins against the netlist's ports, arcs against each port's clock, and each
+# mode's slow clock-to-output and minimum period against the fast one's
 $(VIEWS)/check.log: $(VIEW_FILES) flow/lib/views_check.tcl
 	@rm -f $@
 	tclsh flow/lib/views_check.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
-	  $(VIEWS)/$(DESIGN)_SS.lib $(VIEWS_SCRATCH)/$(DESIGN)_SS_read.sdc \
-	  $(VIEWS)/$(DESIGN)_FF.lib $(VIEWS_SCRATCH)/$(DESIGN)_FF_read.sdc > $@.new 2>&1; status=$$?; \
+	  $(call model_group,func,) $(call model_group,shift,shift_) > $@.new 2>&1; status=$$?; \
 	  cat $@.new; [ $$status -eq 0 ] && tail -n 1 $@.new | grep -q '^CHECK views PASS$$' && mv $@.new $@
+
+# The abstract, the timing models and the scan description are committed in
+# views/, where sign-off compares them with the ones just built. The pin
+# table of the integration notes is renewed from the committed abstract.
+STALE_VIEWS = $(filter-out $(addprefix views/,$(COMMITTED_VIEWS)),$(wildcard views/$(DESIGN)*))
+
+views-commit: views
+	@mkdir -p views
+	$(if $(STALE_VIEWS),rm -f $(STALE_VIEWS))
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	$(MAKE) --no-print-directory pin-table
+
+pin-table: views/$(DESIGN).lef flow/lib/pin_table.tcl
+	tclsh flow/lib/pin_table.tcl $< doc/integration.rst

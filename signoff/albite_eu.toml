@@ -31,6 +31,19 @@ modes = ["shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+# hand-off views, copied from the build by make views-commit
+[[rebuilt]]
+committed = "views/albite_eu.lef"
+built = "build/albite_eu/views/albite_eu.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/albite_eu/views/*.lib"
+
+[[rebuilt]]
+committed = "views/albite_eu.scan"
+built = "build/albite_eu/views/albite_eu.scan"
+
 [[allow]]
 what = "unread_input"
 names = [

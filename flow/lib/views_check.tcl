@@ -1,4 +1,8 @@
-lassign $argv lef_file netlist_file slow_liberty slow_constraints fast_liberty fast_constraints
+# each model group: mode, slow Liberty and its constraints, fast Liberty and its constraints
+set model_groups [lassign $argv lef_file netlist_file]
+if {[llength $model_groups] == 0 || [llength $model_groups] % 5 != 0} {
+  error "usage: views_check.tcl LEF NETLIST {MODE SLOW_LIB SLOW_SDC FAST_LIB FAST_SDC}..."
+}
 source flow/$::env(DESIGN)/setup.tcl
 set failures {}
 
@@ -250,8 +254,11 @@ proc read_constraints {name} {
   set clocks {}
   set constants {}
   set port_clocks {}
+  set driven 0
   foreach line [split [read_file $name] \n] {
-    if {[regexp {^create_clock -name (\S+) .*\[get_ports \{(\S+)\}\]$} $line -> clock port]} {
+    if {[regexp {^set_driving_cell} $line]} {
+      incr driven
+    } elseif {[regexp {^create_clock -name (\S+) .*\[get_ports \{(\S+)\}\]$} $line -> clock port]} {
       dict set clocks $port $clock
     } elseif {[regexp {^set_case_analysis \S+ \[get_ports \{([^\}]+)\}\]$} $line -> names]} {
       lappend constants {*}$names
@@ -263,118 +270,123 @@ proc read_constraints {name} {
       }
     }
   }
+  if {$driven > 0} {
+    fail "$name: the model was written with $driven driving cell lines, which add their delay to every arc"
+  }
   list $clocks $constants $port_clocks
 }
 
-# every port with an arc or a constraint against its own clock
-set corner_figures {}
-foreach {corner liberty constraints} [list SS $slow_liberty $slow_constraints FF $fast_liberty $fast_constraints] {
-  set cells [read_liberty_cell $liberty]
-  if {[dict keys $cells] ne [list $design]} {
-    fail "$corner: cells [dict keys $cells], where the model holds $design alone"
-    continue
-  }
-  set cell_pins [dict get $cells $design]
-  lassign [read_constraints $constraints] clocks constants port_clocks
-  set timed 0
-  set held {}
-  foreach port [dict keys $ports] {
-    if {![dict exists $cell_pins $port]} {
-      fail "$corner: port $port has no pin"
+# every port with an arc or a constraint against its own clock, in each mode
+foreach {mode slow_liberty slow_constraints fast_liberty fast_constraints} $model_groups {
+  set corner_figures {}
+  foreach {corner liberty constraints} [list SS $slow_liberty $slow_constraints FF $fast_liberty $fast_constraints] {
+    set cells [read_liberty_cell $liberty]
+    if {[dict keys $cells] ne [list $design]} {
+      fail "$mode $corner: cells [dict keys $cells], where the model holds $design alone"
       continue
     }
-    dict with cell_pins $port {}
-    if {$direction ne [dict get $ports $port]} {
-      fail "$corner: pin $port is $direction, the netlist's port [dict get $ports $port]"
-    }
-    if {[dict exists $clocks $port]} {
-      if {$clock ne "true"} {
-        fail "$corner: clock port $port is not a clock pin"
+    set cell_pins [dict get $cells $design]
+    lassign [read_constraints $constraints] clocks constants port_clocks
+    set timed 0
+    set held {}
+    foreach port [dict keys $ports] {
+      if {![dict exists $cell_pins $port]} {
+        fail "$mode $corner: port $port has no pin"
+        continue
       }
-      foreach arc $arcs {
-        if {[dict get $arc timing_type] eq "minimum_period"} {
-          dict set corner_figures "minimum period" $port $corner [lindex [dict get $arc first_points] 0]
+      dict with cell_pins $port {}
+      if {$direction ne [dict get $ports $port]} {
+        fail "$mode $corner: pin $port is $direction, the netlist's port [dict get $ports $port]"
+      }
+      if {[dict exists $clocks $port]} {
+        if {$clock ne "true"} {
+          fail "$mode $corner: clock port $port is not a clock pin"
         }
+        foreach arc $arcs {
+          if {[dict get $arc timing_type] eq "minimum_period"} {
+            dict set corner_figures "minimum period" $port $corner [lindex [dict get $arc first_points] 0]
+          }
+        }
+        continue
       }
-      continue
-    }
-    if {$port in $constants} {
-      lappend held $port
-      continue
-    }
-    if {$port in $unread} {
-      continue
-    }
-    if {![dict exists $port_clocks $port]} {
-      fail "$corner: port $port has no clock in the constraints"
-      continue
-    }
-    set expected [dict get $port_clocks $port]
-    set kinds [dict get {input {setup_rising hold_rising} output {rising_edge}} $direction]
-    set found {}
-    foreach arc $arcs {
-      if {[dict get $arc related_pin] in $expected && [dict get $arc timing_type] in $kinds} {
-        lappend found [dict get $arc timing_type]
-        set delay [lindex [dict get $arc first_points] 0]
-        if {$direction eq "output" && $delay ne ""} {
-          if {![dict exists $corner_figures clock-to-output $port $corner]
-              || $delay > [dict get $corner_figures clock-to-output $port $corner]} {
-            dict set corner_figures clock-to-output $port $corner $delay
+      if {$port in $constants} {
+        lappend held $port
+        continue
+      }
+      if {$port in $unread} {
+        continue
+      }
+      if {![dict exists $port_clocks $port]} {
+        fail "$mode $corner: port $port has no clock in the constraints"
+        continue
+      }
+      set expected [dict get $port_clocks $port]
+      set kinds [dict get {input {setup_rising hold_rising} output {rising_edge}} $direction]
+      set found {}
+      foreach arc $arcs {
+        if {[dict get $arc related_pin] in $expected && [dict get $arc timing_type] in $kinds} {
+          lappend found [dict get $arc timing_type]
+          set delay [lindex [dict get $arc first_points] 0]
+          if {$direction eq "output" && $delay ne ""} {
+            if {![dict exists $corner_figures clock-to-output $port $corner]
+                || $delay > [dict get $corner_figures clock-to-output $port $corner]} {
+              dict set corner_figures clock-to-output $port $corner $delay
+            }
           }
         }
       }
-    }
-    if {[llength [lsort -unique $found]] != [llength $kinds]} {
-      fail "$corner: port $port has [lsort -unique $found] against [join $expected {, }], where $kinds are expected"
-    } else {
-      incr timed
-    }
-  }
-  foreach pin [dict keys $cell_pins] {
-    if {![dict exists $ports $pin]} {
-      fail "$corner: pin $pin is no port of the netlist"
-    }
-  }
-  puts "$corner: [dict size $cell_pins] pins, [dict size $clocks] clocks ([join [dict keys $clocks] {, }]),\
-    $timed timed against their clocks, [llength $held] held constant ([join $held {, }])"
-}
-
-# The late clock-to-output at the tables' first point (least slew and
-# load) must be larger at the slow corner than at the fast one, and so must
-# each clock's minimum period, which is where a session with both corners
-# loaded gives the fast model a slow figure. Such a figure can come out a
-# little below the slow model's own, so the slow one must be 5% larger.
-set least_ratio 1.05
-foreach figure {clock-to-output {minimum period}} {
-  set compared 0
-  set larger 0
-  set closest {}
-  if {[dict exists $corner_figures $figure]} {
-    dict for {name values} [dict get $corner_figures $figure] {
-      if {![dict exists $values SS] || ![dict exists $values FF]} {
-        fail "$figure of $name is missing at [expr {[dict exists $values SS] ? {FF} : {SS}}]"
-        continue
-      }
-      incr compared
-      set slow [dict get $values SS]
-      set fast [dict get $values FF]
-      if {$slow > $least_ratio * $fast} {
-        incr larger
+      if {[llength [lsort -unique $found]] == [llength $kinds]} {
+        incr timed
       } else {
-        fail "$figure of $name is $slow ps at SS against $fast ps at FF"
-      }
-      if {$closest eq "" || $slow / $fast < [lindex $closest 0]} {
-        set closest [list [expr {$slow / $fast}] $name $slow $fast]
+        fail "$mode $corner: port $port has [expr {[llength $found] > 0 ? [lsort -unique $found] : "no arc"}] against [join $expected {, }], where $kinds are expected"
       }
     }
+    foreach pin [dict keys $cell_pins] {
+      if {![dict exists $ports $pin]} {
+        fail "$mode $corner: pin $pin is no port of the netlist"
+      }
+    }
+    puts "$mode $corner: [dict size $cell_pins] pins, [dict size $clocks] clocks ([join [dict keys $clocks] {, }]),\
+      $timed timed against their clocks, [llength $held] held constant ([join $held {, }])"
   }
-  if {$compared == 0} {
-    fail "no $figure to compare"
-    continue
+
+  # The late clock-to-output at the tables' first point (least slew and
+  # load) must be larger at the slow corner than at the fast one, and so must
+  # each clock's minimum period, which is where a session with both corners
+  # loaded gives the fast model a slow figure. Such a figure can come out a
+  # little below the slow model's own, so the slow one must be 5% larger.
+  set least_ratio 1.05
+  foreach figure {clock-to-output {minimum period}} {
+    set compared 0
+    set larger 0
+    set closest {}
+    if {[dict exists $corner_figures $figure]} {
+      dict for {name values} [dict get $corner_figures $figure] {
+        if {![dict exists $values SS] || ![dict exists $values FF]} {
+          fail "$mode: $figure of $name is missing at [expr {[dict exists $values SS] ? {FF} : {SS}}]"
+          continue
+        }
+        incr compared
+        set slow [dict get $values SS]
+        set fast [dict get $values FF]
+        if {$slow > $least_ratio * $fast} {
+          incr larger
+        } else {
+          fail "$mode: $figure of $name is $slow ps at SS against $fast ps at FF"
+        }
+        if {$closest eq "" || $slow / $fast < [lindex $closest 0]} {
+          set closest [list [expr {$slow / $fast}] $name $slow $fast]
+        }
+      }
+    }
+    if {$compared == 0} {
+      fail "$mode: no $figure to compare"
+      continue
+    }
+    lassign $closest ratio name slow fast
+    puts [format "%s %s: 5%% larger at SS on %d of %d, closest at %s with %.1f ps against %.1f ps (%.2f times)" \
+      $mode $figure $larger $compared $name $slow $fast $ratio]
   }
-  lassign $closest ratio name slow fast
-  puts [format "%s: 5%% larger at SS on %d of %d, closest at %s with %.1f ps against %.1f ps (%.2f times)" \
-    $figure $larger $compared $name $slow $fast $ratio]
 }
 
 if {[llength $failures] > 0} {
