@@ -18,6 +18,27 @@ size_outline = laypnr -no_splash -threads $(THREADS) -log $(BUILD)/outline.log -
 # four-state simulation of a file list: the list, the top and the log
 four_state_simulation = poppy sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) > $(3) 2>&1
 
+# a check of the layout in OpenROAD's Tcl, on the files that the environment
+# names: the script and the log
+layout_check = laypnr -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# simulation models of the standard cells: the Liberty files, the output and
+# the log. Clock gates get no model, because their function is a state table.
+cell_models = gatesyn models $(addprefix --lib ,$(1)) -o $(2) > $(3) 2>&1
+
+# a testbench with a C++ harness, compiled: the files, the top, the include
+# folder, the build folder and the log
+compiled_bench = poppy verilate --cc --exe --build --timing -j $(THREADS) -O1 --top-module $(2) \
+  --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
+  -I$(3) --Mdir $(4) -o bench $(1) > $(5) 2>&1
+
+# its run from a random start state: the build folder and the log
+compiled_run = $(1)/bench +verilator+rand+reset+2 +verilator+seed+1 > $(2) 2>&1
+
+# a self-checking testbench compiled to a program: the build folder, the
+# program's name, the top, then defines and files
+compiled_program = poppy verilate --binary --timing -Wno-fatal -Mdir $(1) -o $(2) --top $(3) $(4)
+
 # The placed netlist against the RTL. The checker refuses paths through
 # links, so it runs in the real build folder with its inputs one folder
 # below. The scan outputs come off both sides and scan_en is held low, which
