@@ -25,6 +25,10 @@ empty :=
 space := $(empty) $(empty)
 yaml_list = $(subst $(space),$(comma)$(space),$(patsubst %,'%',$(1)))
 
+# AS_BUILT=1 runs a check on the built files as they stand: its prerequisites
+# drop out, so that no layout stage is remade first.
+as_built = $(if $(AS_BUILT),,$(1))
+
 # A stage depends on a stamp that holds a hash of its inputs and settings.
 # The stamp is rewritten only when the hash changes, so a checkout with new
 # file dates and the old build folder redoes nothing.
@@ -137,8 +141,7 @@ ci-equivalence: equivalence
 ci-early: $(BUILD)/detail_place/$(DESIGN).odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/detail_place/$(DESIGN).def --out build/ci/early
 
-ci-floorplan: $(BUILD)/detail_place/$(DESIGN).odb
-	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+ci-floorplan: check_floorplan
 
 # the lane's unit test, and the testbench against the block at LANES = 4
 LANE_FILES := rtl/eu_lane.sv rtl/eu_lane_special.sv rtl/eu_lane_multiply.sv rtl/eu_lane_add.sv rtl/eu_lane_round.sv \
@@ -146,13 +149,13 @@ LANE_FILES := rtl/eu_lane.sv rtl/eu_lane_special.sv rtl/eu_lane_multiply.sv rtl/
 LANES4_RUNS := workload convergent directed fp_corners fill_readout enables core_reset cfg_reset
 
 test-lane:
-	verilator --binary --timing -Wno-fatal --top eu_lane_tb -Mdir build/tests/lane -o lane_tb \
-	  tests/lane/eu_lane_tb.sv $(LANE_FILES) > build/tests/lane.build.log 2>&1 || (cat build/tests/lane.build.log; false)
+	$(call compiled_program,build/tests/lane,lane_tb,eu_lane_tb,tests/lane/eu_lane_tb.sv $(LANE_FILES)) \
+	  > build/tests/lane.build.log 2>&1 || (cat build/tests/lane.build.log; false)
 	build/tests/lane/lane_tb > build/tests/lane.log 2>&1; grep -E '^[0-9]+ passed, [0-9]+ failed$$' build/tests/lane.log | tee /dev/stderr | grep -q ' 0 failed$$'
 
 test-lanes4:
-	verilator --binary --timing -Wno-fatal --top albite_eu_tb -DDUT=albite_eu_lanes4 -DDUT_LANES=4 \
-	  -Mdir build/tests/lanes4 -o bench rtl/*.sv tb/cells/*.sv tests/lanes4/albite_eu_lanes4.sv tb/albite_eu_tb.sv \
+	$(call compiled_program,build/tests/lanes4,bench,albite_eu_tb,-DDUT=albite_eu_lanes4 -DDUT_LANES=4 \
+	  rtl/*.sv tb/cells/*.sv tests/lanes4/albite_eu_lanes4.sv tb/albite_eu_tb.sv) \
 	  > build/tests/lanes4.build.log 2>&1 || (cat build/tests/lanes4.build.log; false)
 	@for run in $(LANES4_RUNS); do \
 	  build/tests/lanes4/bench +test=$$run +period_ns=1 > build/tests/lanes4.$$run.log 2>&1; \

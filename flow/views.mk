@@ -5,7 +5,7 @@ TIMING_VIEWS := SS FF shift_SS shift_FF
 COMMITTED_VIEWS := $(DESIGN).lef $(foreach view,$(TIMING_VIEWS),$(DESIGN)_$(view).lib) $(DESIGN).scan
 VIEW_FILES := $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(addprefix $(VIEWS)/$(DESIGN),.v .spef _func.sdc _shift.sdc .gds)
 
-.PHONY: views views-commit pin-table
+.PHONY: views views-commit pin-table check_views
 
 views: $(VIEWS)/check.log
 
@@ -59,11 +59,19 @@ model_group = $(1) $(foreach corner,SS FF,$(VIEWS)/$(DESIGN)_$(2)$(corner).lib $
 
 # pins against the netlist's ports, arcs against each port's clock, and each
 # mode's slow clock-to-output and minimum period against the fast one's
-$(VIEWS)/check.log: $(VIEW_FILES) flow/lib/views_check.tcl
-	@rm -f $@
+define views_check
+	@rm -f $(VIEWS)/check.log
 	tclsh flow/lib/views_check.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
-	  $(call model_group,func,) $(call model_group,shift,shift_) > $@.new 2>&1; status=$$?; \
-	  cat $@.new; [ $$status -eq 0 ] && tail -n 1 $@.new | grep -q '^CHECK views PASS$$' && mv $@.new $@
+	  $(call model_group,func,) $(call model_group,shift,shift_) > $(VIEWS)/check.log.new 2>&1; status=$$?; \
+	  cat $(VIEWS)/check.log.new; [ $$status -eq 0 ] && tail -n 1 $(VIEWS)/check.log.new | grep -q '^CHECK views PASS$$' \
+	  && mv $(VIEWS)/check.log.new $(VIEWS)/check.log
+endef
+
+$(VIEWS)/check.log: $(VIEW_FILES) flow/lib/views_check.tcl
+	$(views_check)
+
+check_views: $(call as_built,$(VIEW_FILES))
+	$(views_check)
 
 # The abstract, the timing models and the scan description are committed in
 # views/, where sign-off compares them with the ones just built. The pin

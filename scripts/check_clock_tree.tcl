@@ -139,7 +139,7 @@ set counted_macros 0
 set misses {}
 set details {}
 puts ""
-puts [format "%-9s %-6s %6s %6s %6s %8s %8s %8s %8s" clock corner sinks SRAMs flops "min ps" "max ps" "mean ps" "skew ps"]
+puts [format "%-9s %-6s %6s %6s %6s %12s %10s %8s %8s" clock corner sinks SRAMs flops "earliest ps" "latest ps" "mean ps" "skew ps"]
 foreach clock {core_clk cfg_clk} {
   set sinks [all_registers -clock $clock -clock_pins]
   if {[llength $sinks] == 0} {
@@ -176,7 +176,7 @@ foreach clock {core_clk cfg_clk} {
     }
     set mean [expr {$sum / [llength $latencies]}]
     set skew [expr {$maximum - $minimum}]
-    puts [format "%-9s %-6s %6d %6d %6d %8.1f %8.1f %8.1f %8.1f" $clock $corner [llength $sinks] $macros \
+    puts [format "%-9s %-6s %6d %6d %6d %12.1f %10.1f %8.1f %8.1f" $clock $corner [llength $sinks] $macros \
       [expr {[llength $sinks] - $macros}] $minimum $maximum $mean $skew]
     lappend details "$clock $corner: earliest $minimum_pin, latest $maximum_pin"
     if {$macros > 0} {

@@ -392,4 +392,8 @@ foreach flop $scan_flops {
 check scan_enable [expr {$unenabled == 0}] "$unenabled scan flops whose SE is not scan_en"
 
 puts "$passed passed, $failed failed"
-exit [expr {$failed > 0}]
+if {$failed > 0} {
+  puts "CHECK floorplan FAIL $failed of [expr {$passed + $failed}] items"
+  exit 1
+}
+puts "CHECK floorplan PASS"

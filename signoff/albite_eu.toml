@@ -92,3 +92,57 @@ reason = "the counter select is held while the synchronized request loads the sn
 
 [power]
 workload = "test=workload"
+
+[[fault]]
+name = "slow_clock_leaf"
+build = "tclsh tests/faults/slow_clock_leaf.tcl build/albite_eu/final/albite_eu.def"
+command = "make check_clock_tree AS_BUILT=1 THREADS=1"
+says = "CHECK clock_tree FAIL skew"
+needs = ["build/albite_eu/final/albite_eu.def", "build/albite_eu/final/albite_eu.spef"]
+
+[[fault]]
+name = "slvt_swap"
+build = "tclsh tests/faults/slvt_swap.tcl build/albite_eu/final/albite_eu.def"
+command = "make check_vt_share AS_BUILT=1 THREADS=1"
+says = "CHECK vt_share FAIL SLVT"
+needs = ["build/albite_eu/final/albite_eu.def"]
+
+[[fault]]
+name = "pin_on_far_edge"
+build = "tclsh tests/faults/move_pin.tcl build/albite_eu/detail_place/albite_eu.def cmp_valid"
+command = "make check_floorplan AS_BUILT=1 THREADS=1"
+says = "pin_edges: 348 of 349 pins on their planned edges"
+needs = ["build/albite_eu/floorplan/albite_eu.def", "build/albite_eu/detail_place/albite_eu.def"]
+
+[[fault]]
+name = "scan_link_cut"
+build = "tclsh tests/faults/cut_scan_pin.tcl build/albite_eu/final/albite_eu.v SI"
+command = "make check_scan_shift AS_BUILT=1 THREADS=1"
+says = "SI is not reached"
+needs = ["build/albite_eu/final/albite_eu.v", "build/albite_eu/scan/chains.txt"]
+
+[[fault]]
+name = "scan_enable_cut"
+build = "tclsh tests/faults/cut_scan_pin.tcl build/albite_eu/final/albite_eu.v SE"
+command = "make check_scan_shift AS_BUILT=1 THREADS=1"
+says = "CHECK scan_shift FAIL 1 of 16 chains"
+needs = ["build/albite_eu/final/albite_eu.v", "build/albite_eu/scan/chains.txt"]
+
+[[fault]]
+name = "control_without_reset"
+patch = "tests/faults/control_without_reset.patch"
+command = "make check_reset_x THREADS=1"
+says = "CHECK reset_xcheck FAIL"
+
+[[fault]]
+name = "lef_pin_dropped"
+build = "tclsh tests/faults/drop_lef_pin.tcl build/albite_eu/views/albite_eu.lef cmp_valid"
+command = "make check_views AS_BUILT=1 THREADS=1"
+says = "lef: port cmp_valid has no pin"
+needs = [
+  "build/albite_eu/views/albite_eu.lef", "build/albite_eu/views/albite_eu.v",
+  "build/albite_eu/views/albite_eu_SS.lib", "build/albite_eu/views/albite_eu_FF.lib",
+  "build/albite_eu/views/albite_eu_shift_SS.lib", "build/albite_eu/views/albite_eu_shift_FF.lib",
+  "build/views/albite_eu_SS_read.sdc", "build/views/albite_eu_FF_read.sdc",
+  "build/views/albite_eu_shift_SS_read.sdc", "build/views/albite_eu_shift_FF_read.sdc"
+]
