@@ -179,6 +179,6 @@ clean:
 	rm -rf $(BUILD)
 
 # clock tree, routing and finishing, and the project's own checks
-include $(wildcard flow/backend.mk flow/checks.mk flow/views.mk)
+include $(wildcard flow/backend.mk flow/checks.mk flow/views.mk flow/reports.mk)
 
 FORCE:

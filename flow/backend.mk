@@ -66,3 +66,8 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/lib/stream_gds.p
 
 $(BUILD)/routed.png: $(BUILD)/final/$(DESIGN).odb flow/lib/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/routed_picture.tcl > $(BUILD)/routed_picture.log 2>&1
+
+# the committed picture of the routed block, at the width the README shows
+.PHONY: layout-picture
+layout-picture: $(BUILD)/routed.png
+	convert $< -resize 960x doc/layout.png

@@ -13,9 +13,9 @@ passed = [ $$status -eq 0 ] && tail -n 1 $(1) | grep -q '^CHECK [a-z_]* PASS$$'
 $(foreach tool,layout_check cell_models compiled_bench compiled_run four_state_simulation,\
   $(if $(value $(tool)),,$(error tools/tools.mk has no $(tool))))
 
-.PHONY: checks check_clock_tree check_vt_share check_floorplan check_scan_shift check_reset_x check_views
+.PHONY: checks check_clock_tree check_vt_share check_floorplan check_scan_shift check_reset_x check_views check_drc_windows
 
-checks: check_clock_tree check_vt_share check_floorplan check_scan_shift check_reset_x check_views
+checks: check_clock_tree check_vt_share check_floorplan check_scan_shift check_reset_x check_views check_drc_windows
 
 # insertion delay and skew over every sink at each corner
 check_clock_tree: $(call as_built,$(CHECK_LAYOUT).def $(CHECK_PARASITICS))
@@ -58,3 +58,17 @@ check_reset_x:
 	printf '%s\n' $(RTL_FILES) $(sort $(wildcard tb/cells/*.sv)) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/files.f
 	$(call four_state_simulation,$(XCHECK_DIR)/files.f,xcheck_tb,$(XCHECK_DIR)/sim.log); status=$$?; \
 	  cat $(XCHECK_DIR)/sim.log; $(call passed,$(XCHECK_DIR)/sim.log)
+
+# Sign-off's drc runs the deck on a draw of windows, and no draw has reached
+# the outer rows and columns of the die. The flow's own deck runs on every
+# window that the sign-off runs given here left out.
+DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_FOLDERS ?= build/signoff/$(DESIGN) $(sort $(wildcard build/drc_seed*))
+DRC_JOBS ?= 8
+
+check_drc_windows: $(call as_built,$(BUILD)/final/$(DESIGN).gds)
+	@mkdir -p $(CHECKS)
+	rm -rf $(CHECKS)/drc_windows
+	$(PYTHON) scripts/check_drc_windows.py $(BUILD)/final/$(DESIGN).gds $(DRC_DECK) $(CHECKS)/drc_windows \
+	  $(DRC_FOLDERS) --jobs $(DRC_JOBS) > $(CHECKS)/drc_windows.log 2>&1; status=$$?; \
+	  grep -v '^c[0-9]*r[0-9]*: [0-9]* markers, 0 beyond stock' $(CHECKS)/drc_windows.log; $(call passed,$(CHECKS)/drc_windows.log)

@@ -97,7 +97,7 @@ workload = "test=workload"
 name = "slow_clock_leaf"
 build = "tclsh tests/faults/slow_clock_leaf.tcl build/albite_eu/final/albite_eu.def"
 command = "make check_clock_tree AS_BUILT=1 THREADS=1"
-says = "CHECK clock_tree FAIL skew"
+says = "CHECK clock_tree FAIL"
 needs = ["build/albite_eu/final/albite_eu.def", "build/albite_eu/final/albite_eu.spef"]
 
 [[fault]]

@@ -1,5 +1,6 @@
 # deliberate test bug: the first leaf buffer of the clock tree in a DEF
-# becomes a delay cell, which the clock-tree check must fail on skew
+# becomes a delay cell, which the clock-tree check must fail on, for
+# insertion delay or skew
 
 lassign $argv def_file
 set slow_cell HB4xp67_ASAP7_75t_L

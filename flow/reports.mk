@@ -1,0 +1,43 @@
+REPORTS := build/reports
+REPORT_LAYOUT ?= $(BUILD)
+REPORT_SIGNOFF ?= build/signoff/$(DESIGN)
+REPORT_PARASITICS ?= $(REPORT_SIGNOFF)/parasitics
+REPORT_DRC ?= $(REPORT_SIGNOFF) $(wildcard build/drc_seed*)
+REPORT_SESSIONS := func_SS func_FF shift_SS shift_FF
+
+.PHONY: reports report_hold_buffers report_worst_paths report_drc_windows $(addprefix report_worst_paths_,$(REPORT_SESSIONS))
+
+reports: report_hold_buffers report_worst_paths report_drc_windows
+
+# One timer session of the final layout in one mode and corner, set up as
+# sign-off sets up its own: $(1) script, $(2) mode, $(3) corner, $(4) report
+# name, $(5) more variables. A report counts only when the tool exits 0 and
+# its log ends in REPORT DONE.
+define report_session
+	@mkdir -p $(REPORTS)
+	REPORT_DEF=$(REPORT_LAYOUT)/final/$(DESIGN).def REPORT_SPEF=$(REPORT_PARASITICS) REPORT_SIGNOFF=$(REPORT_SIGNOFF) \
+	  REPORT_SYNTH=$(REPORT_LAYOUT)/synth/$(DESIGN).v REPORT_MODE=$(2) REPORT_CORNER=$(3) REPORT_SCRATCH=$(REPORTS) \
+	  REPORT_OUT=$(REPORTS)/$(4).txt $(5) \
+	  openroad -no_splash -no_init -threads 1 -exit scripts/$(1).tcl > $(REPORTS)/$(4).log 2>&1; status=$$?; \
+	  cat $(REPORTS)/$(4).txt; [ $$status -eq 0 ] && tail -n 1 $(REPORTS)/$(4).log | grep -q '^REPORT DONE$$'
+endef
+
+# hold buffers by mode, and the scan links behind them at the fast corner
+report_hold_buffers:
+	$(call report_session,report_hold_buffers,shift,FF,hold_buffers)
+
+# five worst setup and hold paths of each mode at SS and FF, and the crossbar cycle at SS
+report_worst_paths: $(addprefix report_worst_paths_,$(REPORT_SESSIONS))
+	cat $(foreach session,$(REPORT_SESSIONS),$(REPORTS)/worst_paths_$(session).txt) > $(REPORTS)/worst_paths.txt
+
+report_worst_paths_func_SS:
+	$(call report_session,report_worst_paths,func,SS,worst_paths_func_SS,REPORT_CROSSBAR=1)
+
+$(addprefix report_worst_paths_,$(filter-out func_SS,$(REPORT_SESSIONS))): report_worst_paths_%:
+	$(call report_session,report_worst_paths,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),worst_paths_$*)
+
+# windows that the DRC deck ran on, in each folder and in all of them
+report_drc_windows:
+	@mkdir -p $(REPORTS)
+	$(PYTHON) scripts/report_drc_windows.py $(REPORT_DRC) > $(REPORTS)/drc_windows.txt; status=$$?; \
+	  cat $(REPORTS)/drc_windows.txt; [ $$status -eq 0 ]
