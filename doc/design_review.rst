@@ -140,3 +140,58 @@ word, the 8-cycle write-back, read-after-write and write-after-write at the
 queue head and write-after-read by in-order dispatch, the area and outline, the
 pin counts of each edge, the SRAM pin pitch, the stage estimates, the port
 budgets, and the limits' periods, uncertainties, port budgets and goals.
+
+Closure review
+--------------
+
+After the first whole sign-off passed, the signed-off layout was taken through
+a further set of cases. The RTL stayed frozen. Figures before are those of
+run signoff-2, figures after those of run signoff-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Case
+     - Check
+     - Outcome
+   * - The outline is frozen at RTL freeze, but nothing held a later layout to
+       it.
+     - Sign-off's goals on ``die_area_um2`` (24,649 to 24,650),
+       ``die_width_um`` and ``die_height_um`` in the specification's limits.
+     - Met: 179.712 x 137.160 um, 24,649.3 um2.
+   * - ``core_clk`` entered on the west edge 46 um above the corner, at the
+       bottom of the logic band, while the requirements put the entry at the
+       southwest corner. Each slice would need a spine stub up its west edge
+       among the issue pins.
+     - Floorplan check (``core_clk`` within 5 um of the corner), the own
+       clock-tree check at SS, TT and FF, sign-off's clocks check.
+     - Fixed. The pin is 1.06 um above the corner, in the margin below
+       bank 7. A buffer at the band's corner takes the trunk over bank 7 on
+       M6 and M7. Insertion at SS 220.9 to 236.7 ps, skew 39.4 to 33.9 ps.
+   * - Both sign-off modes held ``scan_en`` by case analysis, so the enable's
+       tree to about 7,265 SE pins and the clock-gate test enables was timed
+       only in the layout stages.
+     - Sign-off's slack in ``shift``, where ``scan_en`` is now an input with
+       the scan ports' 500 ps budget.
+     - Fixed. Setup and hold from ``scan_en`` are signed off at 200 MHz; the
+       worst paths are in ``runs/signoff-3.rst``.
+   * - 2,829 of 5,255 hold buffers served scan-shift links. The chains were
+       stitched by location before the tree, so 3,520 links joined flops on
+       different leaves, with capture a median 20 ps after launch.
+     - Hold buffers counted by the mode that needs them, and scan links by
+       leaf (``make report_hold_buffers``).
+     - Fixed. Chains are ordered by clock leaf after the tree. Links across
+       leaves fell to 646, shift hold buffers to 489, all hold buffers to
+       1,850 and cell area by 4.9%. Worst hold +8.2 ps (FF).
+   * - The DRC deck ran on 51 of the die's 252 windows.
+     - Sign-off's ``drc`` with further seeds, each in its own folder, and the
+       union of their windows (``make report_drc_windows``).
+     - See ``runs/signoff-3.rst``.
+   * - The records gave the worst placed paths, not those of the signed-off
+       layout, and not the crossbar cycle that the requirements name as the
+       main timing risk.
+     - Five worst setup and hold paths of each mode at SS and FF, and the
+       crossbar cycle at SS (``make report_worst_paths``).
+     - Recorded in ``runs/signoff-3.rst``. The crossbar cycle has +498.7 ps
+       at SS.
