@@ -59,9 +59,10 @@ check_reset_x:
 	$(call four_state_simulation,$(XCHECK_DIR)/files.f,xcheck_tb,$(XCHECK_DIR)/sim.log); status=$$?; \
 	  cat $(XCHECK_DIR)/sim.log; $(call passed,$(XCHECK_DIR)/sim.log)
 
-# Sign-off's drc runs the deck on a draw of windows, and no draw has reached
-# the outer rows and columns of the die. The flow's own deck runs on every
-# window that the sign-off runs given here left out.
+# Sign-off's drc runs its deck on a random draw of 51 windows, weighted
+# towards the middle of the die, so its seeds rarely reach the edges. The
+# platform's deck runs on every window that the sign-off runs given here
+# left out.
 DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_FOLDERS ?= build/signoff/$(DESIGN) $(sort $(wildcard build/drc_seed*))
 DRC_JOBS ?= 8

@@ -54,6 +54,15 @@ name in this folder.
      - 0
      - 0
      - 6,224
+   * - `signoff-3 <signoff-3.rst>`_
+     - 08fef50
+     - whole sign-off, faults item failed
+     - +59.3
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 5,922
 
 WNS, TNS and hold of the routed runs are sign-off's, at its worst mode and
 corner. Area is the standard-cell area without taps, filler and decap; the

@@ -34,7 +34,7 @@ sign-off that passes on this layout is the release run
 .. code-block:: text
 
    CHECK clock_tree PASS
-   CHECK vt_share PASS
+   CHECK vt_share PASS        (SLVT 3,442 of 38,452 cells, 8.95%)
    CHECK floorplan PASS
    CHECK scan_shift PASS
    CHECK reset_xcheck PASS
