@@ -137,8 +137,10 @@ def main():
     print(f"drawn by sign-off in {len(arguments.folders)} runs: {len(drawn)} windows; checked here: {len(chosen)}")
     print(f"stock rules, from sign-off's markers: {' '.join(sorted(stock))}")
 
-    os.makedirs(arguments.scratch, exist_ok=True)
-    tasks = [(arguments.gds, arguments.deck, arguments.scratch, tile, grid.box(tile)) for tile in chosen]
+    # the deck takes a relative report path from the layout's folder
+    scratch = os.path.abspath(arguments.scratch)
+    os.makedirs(scratch, exist_ok=True)
+    tasks = [(os.path.abspath(arguments.gds), arguments.deck, scratch, tile, grid.box(tile)) for tile in chosen]
     beyond = {}
     errors = []
     with ProcessPoolExecutor(arguments.jobs) as pool:
