@@ -187,7 +187,10 @@ run signoff-2, figures after those of run signoff-3.
    * - The DRC deck ran on 51 of the die's 252 windows.
      - Sign-off's ``drc`` with further seeds, each in its own folder, and the
        union of their windows (``make report_drc_windows``).
-     - See ``runs/signoff-3.rst``.
+     - Five draws covered 116 windows, with no marker beyond the stock rules.
+       Draws favour the middle, so the platform's deck checked the other 136
+       (``make check_drc_windows``), also with none. The gap in sign-off's
+       coverage stands in the pending list.
    * - The records gave the worst placed paths, not those of the signed-off
        layout, and not the crossbar cycle that the requirements name as the
        main timing risk.

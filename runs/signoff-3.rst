@@ -202,30 +202,71 @@ through five cells over 75 um, 17.8 ps of it in wires. The full tables are in
 DRC over the die
 ----------------
 
-The deck's windows are 9.98 x 9.80 um, 18 by 14 over the die. Each seed draws
-51 of them at random, with repeats between seeds, and every draw so far has
-stayed within rows 2 to 12 and columns 1 to 16 (``make report_drc_windows``).
+The deck's windows are 9.98 x 9.80 um, 18 by 14 over the die. Each draw of
+sign-off's ``drc`` picks 51 of them at random, weighted towards the middle,
+with repeats between draws (``make report_drc_windows``). Each draw ran in its
+own folder with ``--only drc --seed N -j 2``, about 30 minutes each:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 22 14 22 22 20
 
    * - Draw
      - Windows
      - Beyond stock rules
+     - Stock markers
      - Union so far
-   * - default
+   * - default (whole run)
      - 51
      - 0
+     - 28,394 in 13 rules
      - 51
    * - seed 1
      - 51
      - 0
-     - 78
+     - 28,289 in 12 rules
+     - 79
    * - seed 2
      - 51
      - 0
-     - see below
+     - 28,794 in 13 rules
+     - 99
+   * - seed 3
+     - 51
+     - 0
+     - 28,815 in 12 rules
+     - 107
+   * - seed 4
+     - 51
+     - 0
+     - 26,273 in 13 rules
+     - 116
+
+The union grew by 28, 20, 8 and 9 windows, and only 3 of the 255 picks fell
+in the outer rows and columns (rows 0, 1 and 13, columns 0 and 17), which hold
+76 windows. Covering the die this way would take far more draws than there
+was time for, so the gap stands in ``signoff/pending`` as ``drc_whole_die``,
+and ``make check_drc_windows`` ran the platform's deck
+(``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``) on the other 136 windows.
+Each window was clipped from the final GDS with a 1 um halo and flattened, and
+only markers whose centre lies inside the window count:
+
+.. code-block:: text
+
+   drawn by sign-off in 5 runs: 116 windows; checked here: 136
+   stock rules, from sign-off's markers: LIG.S.4-5 M1.S.2 M4.S.3 M4.S.4 M4.S.5 M5.S.5 V0.S.1 V1.S.4 V2.M3.AUX.2 V4.M5.AUX.2 V5.M6.AUX.2 V6.M7.AUX.2 V7.M8.AUX.2
+   windows checked by sign-off or here: 252 of 252
+   CHECK drc_windows PASS
+
+The 136 windows gave 40,323 markers, all in the stock rules but 40 of the
+latch-up rule ACTIVE.LUP.1 in 18 windows. That rule looks for a tap within
+30 um, which a clipped window cuts away, so it is not judged there; sign-off's
+placement check judges the taps over the whole die. On three windows that
+sign-off had drawn, the check's markers equal sign-off's in every stock rule
+(516 against 516, 558 and 650 against 558 and 650 plus 2 latch-up markers
+each). The platform's deck names M1.S.2 with a blank name, which the check
+reads from the rule's description. A 10 nm M3 wire drawn into a copy of the
+GDS failed the check (``M3.W.1 1``).
 
 Not run or not judged here: power and IR drop rest on the SRAMs' Liberty power
 and on activity without cell delays, and paths through the SRAMs on their
