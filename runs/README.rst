@@ -63,6 +63,15 @@ name in this folder.
      - 0
      - 0
      - 5,922
+   * - `release-1.0 <release-1.0.rst>`_
+     - 1e6c721
+     - clean checkout to whole sign-off, PASS
+     - +59.3
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 5,922
 
 WNS, TNS and hold of the routed runs are sign-off's, at its worst mode and
 corner. Area is the standard-cell area without taps, filler and decap; the
