@@ -92,9 +92,10 @@ $(STAMPS)/grid: $(BUILD)/floorplan/$(DESIGN).odb FORCE
 $(BUILD)/grid/$(DESIGN).odb: $(STAMPS)/grid
 	$(call layout,grid,$(LAYOUT_MODE))
 
-# global placement and scan chains
+# spare islands, global placement and scan chains
 $(STAMPS)/global_place: $(BUILD)/grid/$(DESIGN).odb FORCE
-	$(call stamp,$< $(LAYOUT_SCRIPTS) flow/lib/global_place.tcl flow/lib/scan_stitch.tcl,$(LAYOUT_SETTINGS))
+	$(call stamp,$< $(LAYOUT_SCRIPTS) flow/lib/global_place.tcl flow/lib/spare_cells.tcl $(BLOCK_DIR)/spares.tcl \
+	  flow/lib/scan_stitch.tcl,$(LAYOUT_SETTINGS))
 
 $(BUILD)/global_place/$(DESIGN).odb: $(STAMPS)/global_place
 	$(call layout,global_place,$(LAYOUT_MODE))

@@ -46,6 +46,7 @@ check_scan_shift: $(call as_built,$(CHECK_LAYOUT).v $(CHAIN_LISTS))
 	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	$(call cell_models,$(scan_liberty_files),$(SCAN_DIR)/cells.v,$(SCAN_DIR)/models.log) || { cat $(SCAN_DIR)/models.log; exit 1; }
 	tclsh tests/scan/trace_chains.tcl $(CHECK_LAYOUT).v $(CHAIN_LISTS) $(SCAN_DIR)/cells.v $(SCAN_DIR) \
+	  $(call setting,spare_prefix) \
 	  > $(SCAN_DIR)/trace.log 2>&1; status=$$?; cat $(SCAN_DIR)/trace.log; exit $$status
 	$(call compiled_bench,$(SCAN_BENCH_FILES),scan_shift_tb,$(SCAN_DIR),$(SCAN_DIR)/obj,$(SCAN_DIR)/build.log) \
 	  || { tail -n 20 $(SCAN_DIR)/build.log; exit 1; }

@@ -270,8 +270,13 @@ proc is_repeater {inst} {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
 
+proc is_spare {inst} {
+  string match ${::spare_prefix}* [$inst getName]
+}
+
+# spare flops stay off the chains and are checked with their islands
 proc is_scan_flop {inst} {
-  regexp {^SDF} [[$inst getMaster] getName]
+  expr {[regexp {^SDF} [[$inst getMaster] getName]] && ![is_spare $inst]}
 }
 
 # the port at the root of a register's clock, through clock gates and repeaters
@@ -390,6 +395,105 @@ foreach flop $scan_flops {
   }
 }
 check scan_enable [expr {$unenabled == 0}] "$unenabled scan flops whose SE is not scan_en"
+
+# spare islands
+
+source flow/$design/spares.tcl
+set island_set [dict create tie $spare_tie_cell]
+foreach {kind cell count} $spare_set {
+  for {set index 1} {$index <= $count} {incr index} {
+    dict set island_set ${kind}_$index $cell
+  }
+}
+set islands {}
+set misnamed 0
+foreach inst [$block getInsts] {
+  if {![is_spare $inst]} {
+    continue
+  }
+  if {[regexp "^(${spare_prefix}x\\d+y\\d+)_(\\w+)\$" [$inst getName] -> island member]} {
+    dict set islands $island $member $inst
+  } else {
+    incr misnamed
+  }
+}
+set incomplete 0
+set loose 0
+set untied 0
+set unclocked 0
+set used 0
+set spares 0
+set centres {}
+dict for {island members} $islands {
+  set masters [dict map {member inst} $members { [$inst getMaster] getName }]
+  if {[lsort -stride 2 $masters] ne [lsort -stride 2 $island_set]} {
+    incr incomplete
+    continue
+  }
+  set tie_net [[[dict get $members tie] findITerm L] getNet]
+  set x_sum 0.0
+  set y_sum 0.0
+  dict for {member inst} $members {
+    if {![$inst isFixed]} {
+      incr loose
+    }
+    set box [$inst getBBox]
+    set x_sum [expr {$x_sum + [microns [$box xMin]] + [microns [$box xMax]]}]
+    set y_sum [expr {$y_sum + [microns [$box yMin]] + [microns [$box yMax]]}]
+    if {$member eq "tie"} {
+      continue
+    }
+    incr spares
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          incr used
+        }
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        if {$net eq "NULL" || [clock_root $inst] ne "core_clk"} {
+          incr unclocked
+        }
+      } elseif {[$iterm isInputSignal] && ($net eq "NULL" || $net ne $tie_net)} {
+        incr untied
+      }
+    }
+  }
+  set count [expr {2 * [dict size $members]}]
+  lappend centres [list [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+}
+check spare_islands [expr {[dict size $islands] > 0 && $incomplete == 0 && $misnamed == 0}] \
+  "$spares spares in [dict size $islands] islands, $incomplete islands without the full set, $misnamed spares named outside an island"
+check spare_fixed [expr {$loose == 0}] "$loose spares or tie cells not fixed in place"
+check spare_inputs [expr {$untied == 0 && $unclocked == 0}] \
+  "$untied spare inputs not on their island's tie cell, $unclocked spare flops not clocked from core_clk"
+check spare_outputs [expr {$used == 0}] "$used spare outputs drive a load"
+
+# Every row position lies within one pitch of an island, sampled every 2 um
+# along every fourth row.
+set farthest 0.0
+set farthest_at {}
+set row_index 0
+foreach row [$block getRows] {
+  if {[incr row_index] % 4} {
+    continue
+  }
+  set box [$row getBBox]
+  set y [microns [$box yMin]]
+  for {set x [microns [$box xMin]]} {$x <= [microns [$box xMax]]} {set x [expr {$x + 2.0}]} {
+    set nearest Inf
+    foreach centre $centres {
+      lassign $centre island_x island_y
+      set nearest [expr {min($nearest, hypot($x - $island_x, $y - $island_y))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_at [format "%.1f %.1f" $x $y]
+    }
+  }
+}
+check spare_reach [expr {[llength $centres] > 0 && $farthest <= $spare_pitch}] \
+  [format "every row lies within %.1f um of an island (at %s um), %.1f um allowed" $farthest $farthest_at $spare_pitch]
 
 puts "$passed passed, $failed failed"
 if {$failed > 0} {

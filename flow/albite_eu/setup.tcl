@@ -54,6 +54,9 @@ set scan_chains_core 15
 set scan_chains_config 1
 set scan_exclude_modules {eu_sync eu_reset_sync}
 
+# spare cells for metal-only fixes, all under one prefix and out of the chains
+set spare_prefix spare_
+
 # placement and routing
 set place_density 0.62
 set signal_layers M2-M7

@@ -91,6 +91,14 @@ foreach iterm [$port_net getITerms] {
   odb::dbNet_destroy $buffered
 }
 
+# The spare flops are sinks of the tree, and the builder stops on a sink that
+# is kept from repair, so they are kept from it only now.
+foreach inst [$block getInsts] {
+  if {[is_spare $inst]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # timing with the tree, and port budgets from its mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -59,6 +59,10 @@ proc scan_candidate {inst} {
   expr {[dict exists $::scan_flops [[$inst getMaster] getName]] && $name ni $::scan_exclude_modules}
 }
 
+proc is_spare {inst} {
+  string match ${::spare_prefix}* [$inst getName]
+}
+
 # the macro nearest the die's southwest corner, where the clock enters
 proc corner_macro {block} {
   set die [$block getDieArea]

@@ -64,7 +64,10 @@ foreach statement [split [read_file $netlist_file] ";"] {
     }
   }
 }
-set scan_flops [lmap {instance master} $masters { expr {[string match SDF* $master] ? $instance : [continue]} }]
+# spare flops stand outside the chains
+set scan_flops [lmap {instance master} $masters {
+  expr {[string match SDF* $master] && ![string match ${spare_prefix}* $instance] ? $instance : [continue]}
+}]
 puts "netlist: $netlist_file, [dict size $masters] instances, [llength $scan_flops] scan flops"
 if {[llength $scan_flops] == 0} {
   error "$netlist_file: no scan flops"

@@ -6,7 +6,7 @@ proc scan_flops_of {clock} {
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[[$inst getMaster] getName] in $::scan_masters} {
+    if {[[$inst getMaster] getName] in $::scan_masters && ![is_spare $inst]} {
       lappend flops $inst
     }
   }
@@ -66,7 +66,7 @@ set chains [concat \
 
 # every scan flop in exactly one chain
 set all_flops [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters} continue
+  if {[[$inst getMaster] getName] ni $scan_masters || [is_spare $inst]} continue
   set inst
 }]
 set stitched [concat $core_flops $config_flops]

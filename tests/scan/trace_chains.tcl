@@ -1,8 +1,11 @@
-lassign $argv netlist_file chains_file models_file output_dir
+lassign $argv netlist_file chains_file models_file output_dir spare_prefix
 
 proc fail {text} {
   puts "CHECK scan_shift FAIL $text"
   exit 1
+}
+if {$spare_prefix eq ""} {
+  fail "no prefix of the spare cells given"
 }
 
 proc unescape {name} {
@@ -62,7 +65,8 @@ foreach statement [split $text ";"] {
     }
     continue
   }
-  if {[dict exists $pins SI]} {
+  # spare flops stand outside the chains
+  if {[dict exists $pins SI] && ![string match ${spare_prefix}* $instance]} {
     dict set scan_flops $instance 1
   }
   foreach {- pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $body] {
