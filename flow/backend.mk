@@ -60,9 +60,17 @@ $(BUILD)/final/$(DESIGN).odb: $(STAMPS)/finish
 
 $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
 
-# the GDS, merged by KLayout from the final DEF and the cell libraries
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb flow/lib/stream_gds.py
-	$(PYTHON) flow/lib/stream_gds.py @$(BUILD)/finish/stream.args > $(BUILD)/finish/stream.log 2>&1
+# The GDS is merged by KLayout from the final DEF and the cell libraries. Its
+# headers carry the date of the commit that it is built from, so that two
+# builds of one commit give the same bytes. SOURCE_DATE_EPOCH overrides it.
+GDS_DATE := $(or $(SOURCE_DATE_EPOCH),$(shell git log -1 --format=%ct HEAD 2>/dev/null))
+
+$(STAMPS)/gds: $(BUILD)/final/$(DESIGN).odb FORCE
+	$(call stamp,$(BUILD)/final/$(DESIGN).def $(BUILD)/finish/stream.args flow/lib/stream_gds.py,date $(GDS_DATE))
+
+$(BUILD)/final/$(DESIGN).gds: $(STAMPS)/gds
+	@test -n "$(GDS_DATE)" || { echo "no commit date for the GDS headers: set SOURCE_DATE_EPOCH"; exit 1; }
+	$(PYTHON) flow/lib/stream_gds.py @$(BUILD)/finish/stream.args --date $(GDS_DATE) > $(BUILD)/finish/stream.log 2>&1
 
 $(BUILD)/routed.png: $(BUILD)/final/$(DESIGN).odb flow/lib/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/routed_picture.tcl > $(BUILD)/routed_picture.log 2>&1

@@ -28,16 +28,4 @@ extract_wires $final_dir/$design.spef
 report_corners $report_dir final
 
 # arguments of the GDS merge, which runs outside this session
-set arguments [open $report_dir/stream.args w]
-puts $arguments "--def\n$final_dir/$design.def\n--tech\n$layer_map_file"
-foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
-  puts $arguments "--lef\n$lef"
-}
-foreach gds $cell_gds_files {
-  puts $arguments "--gds\n$gds"
-}
-foreach macro $macro_cells {
-  puts $arguments "--abstract\n$macro"
-}
-puts $arguments "--output\n$final_dir/$design.gds"
-close $arguments
+write_stream_arguments $report_dir/stream.args $final_dir/$design.def $final_dir/$design.gds

@@ -39,6 +39,24 @@ proc save_stage {stage} {
   write_verilog $build_dir/$stage/$design.v
 }
 
+# the GDS merge runs outside the layout session, from a file of arguments
+proc write_stream_arguments {file def gds} {
+  global layer_map_file tech_lef cell_lefs macro_lefs cell_gds_files macro_cells
+  set arguments [open $file w]
+  puts $arguments "--def\n$def\n--tech\n$layer_map_file"
+  foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
+    puts $arguments "--lef\n$lef"
+  }
+  foreach library $cell_gds_files {
+    puts $arguments "--gds\n$library"
+  }
+  foreach macro $macro_cells {
+    puts $arguments "--abstract\n$macro"
+  }
+  puts $arguments "--output\n$gds"
+  close $arguments
+}
+
 proc microns {dbu} {
   ord::dbu_to_microns $dbu
 }

@@ -1,6 +1,8 @@
 import argparse
 import os
+import struct
 import sys
+import time
 
 import klayout.db as db
 
@@ -12,6 +14,8 @@ parser.add_argument("--lef", action="append", default=[], help="technology LEF f
 parser.add_argument("--gds", action="append", default=[], help="layouts of the standard cells")
 parser.add_argument("--abstract", action="append", default=[], help="cells without a layout in the kit, left empty")
 parser.add_argument("--output", required=True)
+parser.add_argument("--date", type=int, required=True,
+                    help="seconds since 1970 (UTC) for the library and structure headers")
 arguments = parser.parse_args()
 
 technology = db.Technology()
@@ -55,5 +59,35 @@ for index in top.each_child_cell():
 if missing:
     sys.exit(f"no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
 
-layout.write(arguments.output)
+# The writer would stamp the headers with the time of the run, so that two
+# streams of one layout differ. They get the given date instead.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(arguments.output, save)
+
+moment = time.gmtime(arguments.date)
+fields = [moment.tm_year, moment.tm_mon, moment.tm_mday, moment.tm_hour, moment.tm_min, moment.tm_sec]
+stamp = struct.pack(">12h", *(fields * 2))
+with open(arguments.output, "rb") as stream:
+    data = bytearray(stream.read())
+position = 0
+headers = 0
+while True:
+    if position + 4 > len(data):
+        sys.exit(f"{arguments.output}: no end of library record")
+    length, record = struct.unpack_from(">HB", data, position)
+    if length < 4:
+        sys.exit(f"{arguments.output}: record of {length} bytes at byte {position}")
+    if record in (0x01, 0x05):
+        if length != 28:
+            sys.exit(f"{arguments.output}: header record of {length} bytes at byte {position}")
+        data[position + 4:position + 28] = stamp
+        headers += 1
+    if record == 0x04:
+        break
+    position += length
+with open(arguments.output, "wb") as stream:
+    stream.write(data)
 print(f"wrote {arguments.output}: {len(replaced)} cells from the libraries, abstracts: {' '.join(arguments.abstract)}")
+print(f"dated {time.strftime('%Y-%m-%d %H:%M:%S', moment)} UTC in {headers} library and structure headers")
