@@ -169,11 +169,11 @@ build/tests:
 
 test-lane test-lanes4: | build/tests
 
-# whole layout, then sign-off and the project's own checks
+# whole layout, then sign-off with the release bars and the project's own checks
 final: gds routed_picture
 
 signoff: final views
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) > build/signoff.log 2>&1; status=$$?; tail -n 40 build/signoff.log; \
+	signoff run signoff/$(DESIGN).toml --release -j $(THREADS) > build/signoff.log 2>&1; status=$$?; tail -n 40 build/signoff.log; \
 	  $(MAKE) --no-print-directory checks; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
 clean:

@@ -68,9 +68,13 @@ DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_FOLDERS ?= build/signoff/$(DESIGN) $(sort $(wildcard build/drc_seed*))
 DRC_JOBS ?= 8
 
+# windows by name, such as c00r00: only these are checked, and the rest of
+# the die is not required
+DRC_WINDOWS ?=
+
 check_drc_windows: $(call as_built,$(BUILD)/final/$(DESIGN).gds)
 	@mkdir -p $(CHECKS)
 	rm -rf $(CHECKS)/drc_windows
 	$(PYTHON) scripts/check_drc_windows.py $(BUILD)/final/$(DESIGN).gds $(DRC_DECK) $(CHECKS)/drc_windows \
-	  $(DRC_FOLDERS) --jobs $(DRC_JOBS) > $(CHECKS)/drc_windows.log 2>&1; status=$$?; \
+	  $(DRC_FOLDERS) --jobs $(DRC_JOBS) $(if $(DRC_WINDOWS),--only $(DRC_WINDOWS)) > $(CHECKS)/drc_windows.log 2>&1; status=$$?; \
 	  grep -v '^c[0-9]*r[0-9]*: [0-9]* markers, 0 beyond stock' $(CHECKS)/drc_windows.log; $(call passed,$(CHECKS)/drc_windows.log)

@@ -116,7 +116,8 @@ def main():
     parser.add_argument("folders", nargs="+", type=Path)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--all", action="store_true")
-    parser.add_argument("--only", nargs="*", default=[], help="windows by name, such as c00r00")
+    parser.add_argument("--only", nargs="*", default=[],
+                        help="windows by name, such as c00r00, checked whether drawn or not; the rest is not required")
     arguments = parser.parse_args()
 
     layout = kdb.Layout()
@@ -132,7 +133,9 @@ def main():
     tiles = [(column, row) for row in range(grid.rows) for column in range(grid.columns)]
     chosen = tiles if arguments.all else [tile for tile in tiles if tile not in drawn]
     if arguments.only:
-        chosen = [tile for tile in chosen if f"c{tile[0]:02d}r{tile[1]:02d}" in arguments.only]
+        chosen = [tile for tile in tiles if f"c{tile[0]:02d}r{tile[1]:02d}" in arguments.only]
+        if len(chosen) != len(set(arguments.only)):
+            fail(f"windows {' '.join(arguments.only)} asked for, {len(chosen)} of them on the die")
     print(f"die: {grid.columns} x {grid.rows} windows of {grid.width:.3f} x {grid.height:.3f} um")
     print(f"drawn by sign-off in {len(arguments.folders)} runs: {len(drawn)} windows; checked here: {len(chosen)}")
     print(f"stock rules, from sign-off's markers: {' '.join(sorted(stock))}")
@@ -163,7 +166,9 @@ def main():
         fail(f"{len(errors)} windows could not be checked")
     if beyond:
         fail(f"markers beyond stock rules: {', '.join(f'{rule} {count}' for rule, count in sorted(beyond.items()))}")
-    if covered != len(tiles):
+    if arguments.only:
+        print(f"only the windows asked for were checked: {' '.join(arguments.only)}")
+    elif covered != len(tiles):
         fail(f"{len(tiles) - covered} windows unchecked")
     print("CHECK drc_windows PASS")
 

@@ -146,3 +146,13 @@ needs = [
   "build/views/albite_eu_SS_read.sdc", "build/views/albite_eu_FF_read.sdc",
   "build/views/albite_eu_shift_SS_read.sdc", "build/views/albite_eu_shift_FF_read.sdc"
 ]
+
+# The DRC window check takes half an hour over the die, so its fault runs
+# only at a release, on the corner window where the narrow wire is drawn.
+[[fault]]
+name = "narrow_m3_wire"
+build = "python3 tests/faults/narrow_wire.py build/albite_eu/final/albite_eu.gds build/albite_eu/final/albite_eu.gds"
+command = "make check_drc_windows AS_BUILT=1 DRC_WINDOWS=c00r00 DRC_JOBS=1"
+says = "CHECK drc_windows FAIL markers beyond stock rules"
+needs = ["build/albite_eu/final/albite_eu.gds"]
+release = true
