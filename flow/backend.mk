@@ -79,3 +79,40 @@ $(BUILD)/routed.png: $(BUILD)/final/$(DESIGN).odb flow/lib/routed_picture.tcl
 .PHONY: layout-picture
 layout-picture: $(BUILD)/routed.png
 	convert $< -resize 960x doc/layout.png
+
+# A metal-only change on the final layout, named after its script in eco/
+# (make metal-eco METAL_ECO=NAME). The script reconnects spare cells, only
+# the nets that it touches are routed again, and the result gets a GDS and
+# a sign-off run of its own, whose frozen check holds the base layers to the
+# final layout.
+METAL_ECO ?=
+ECO_DIR := $(BUILD)/metal_eco/$(METAL_ECO)
+
+.PHONY: metal-eco metal-eco-signoff
+
+metal-eco: $(ECO_DIR)/$(DESIGN).gds
+
+$(STAMPS)/metal_eco_$(METAL_ECO): $(BUILD)/final/$(DESIGN).odb FORCE
+	@test -n "$(METAL_ECO)" || { echo "METAL_ECO names no change in eco/"; exit 1; }
+	$(call stamp,$< eco/$(METAL_ECO).tcl $(BACKEND_SCRIPTS) $(SHIFT_SDC) $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/eco.tcl \
+	  flow/lib/metal_eco.tcl,$(BACKEND_SETTINGS) $(REPORT_MODE))
+
+$(ECO_DIR)/$(DESIGN).odb: private THREADS = $(BACKEND_THREADS)
+$(ECO_DIR)/$(DESIGN).odb: $(STAMPS)/metal_eco_$(METAL_ECO)
+	$(call layout,metal_eco,$(REPORT_MODE) METAL_ECO=$(METAL_ECO))
+	mv $(BUILD)/metal_eco/log $(ECO_DIR)/log
+
+$(ECO_DIR)/$(DESIGN).def $(ECO_DIR)/$(DESIGN).v: $(ECO_DIR)/$(DESIGN).odb
+
+$(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/$(DESIGN).odb flow/lib/stream_gds.py
+	$(PYTHON) flow/lib/stream_gds.py @$(ECO_DIR)/stream.args --date $(GDS_DATE) > $(ECO_DIR)/stream.log 2>&1
+
+metal-eco-signoff: $(ECO_DIR)/$(DESIGN).gds
+	signoff run signoff/$(DESIGN)_eco.toml -D layout=$(ECO_DIR) -j $(THREADS) --out build/signoff/eco_$(METAL_ECO) \
+	  > build/signoff_eco_$(METAL_ECO).log 2>&1; status=$$?; tail -n 40 build/signoff_eco_$(METAL_ECO).log; exit $$status
+
+# the committed map of the spare islands, as a table and a picture
+.PHONY: spare-map
+spare-map: $(BUILD)/final/$(DESIGN).def scripts/spare_map.py
+	$(PYTHON) scripts/spare_map.py $< $(call setting,spare_prefix) doc/spare_islands.rst doc/spare_islands.png \
+	  $(addprefix --lef ,$(call setting,cell_lefs) $(call setting,macro_lefs))

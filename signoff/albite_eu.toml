@@ -1,10 +1,14 @@
 include = "signoff/albite_eu.limits.toml"
 design = "design.json"
 
+# the layout judged: the final one, or a metal-only change on it
+[vars]
+layout = "build/albite_eu/final"
+
 [files]
 synth = "build/albite_eu/synth/albite_eu.v"
-def = "build/albite_eu/final/albite_eu.def"
-gds = "build/albite_eu/final/albite_eu.gds"
+def = "$layout/albite_eu.def"
+gds = "$layout/albite_eu.gds"
 
 [[macro]]
 name = "fakeram_256x64"
