@@ -5,7 +5,7 @@ TIMING_VIEWS := SS FF shift_SS shift_FF
 COMMITTED_VIEWS := $(DESIGN).lef $(foreach view,$(TIMING_VIEWS),$(DESIGN)_$(view).lib) $(DESIGN).scan
 VIEW_FILES := $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(addprefix $(VIEWS)/$(DESIGN),.v .spef _func.sdc _shift.sdc .gds)
 
-.PHONY: views views-commit pin-table check_views
+.PHONY: views views-commit pin-table check_views views-driver-comparison
 
 views: $(VIEWS)/check.log
 
@@ -86,3 +86,31 @@ views-commit: views
 
 pin-table: views/$(DESIGN).lef flow/lib/pin_table.tcl
 	tclsh flow/lib/pin_table.tcl $< doc/integration.rst
+
+# Models written from the constraints as they stand, with the inputs' driving
+# cells, against the flow's own. They show what the driver adds to each arc
+# and are no hand-off view. Their sessions share the log of the flow's own, so
+# they run after those and in turn.
+VIEWS_DRIVER := $(BUILD)/views_driver
+DRIVER_MODELS := $(foreach view,$(TIMING_VIEWS),$(VIEWS_DRIVER)/$(DESIGN)_$(view).lib)
+FLOW_MODELS := $(foreach view,$(TIMING_VIEWS),$(VIEWS)/$(DESIGN)_$(view).lib)
+view_mode = $(if $(filter shift_%,$(1)),shift,func)
+
+views-driver-comparison: $(VIEWS_DRIVER)/comparison.txt
+
+$(DRIVER_MODELS): $(VIEWS_DRIVER)/$(DESIGN)_%.lib: $(call as_built,$(STAMPS)/views) flow/lib/views.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+  | $(call as_built,$(FLOW_MODELS))
+	@mkdir -p $(VIEWS_DRIVER)
+	$(call layout,views,$(REPORT_MODE) VIEW_CORNER=$(if $(filter %SS,$*),slow,fast) VIEW_MODE=$(call view_mode,$*) \
+	  VIEW_SCRATCH=$(VIEWS_DRIVER) VIEW_DIR=$(VIEWS_DRIVER) SDC_FILE=constraints/$(DESIGN)_$(call view_mode,$*).sdc)
+	mv $(VIEWS)/log $(VIEWS_DRIVER)/$*.log
+
+$(VIEWS_DRIVER)/$(DESIGN)_FF.lib: | $(VIEWS_DRIVER)/$(DESIGN)_SS.lib
+$(VIEWS_DRIVER)/$(DESIGN)_shift_SS.lib: | $(VIEWS_DRIVER)/$(DESIGN)_FF.lib
+$(VIEWS_DRIVER)/$(DESIGN)_shift_FF.lib: | $(VIEWS_DRIVER)/$(DESIGN)_shift_SS.lib
+
+# values at the smallest transition and a 10 fF load
+$(VIEWS_DRIVER)/comparison.txt: $(DRIVER_MODELS) $(call as_built,$(FLOW_MODELS)) scripts/compare_model_arcs.py
+	$(PYTHON) scripts/compare_model_arcs.py --labels with_driver without $(VIEWS_DRIVER) $(VIEWS) > $@.new
+	mv $@.new $@
+	cat $@

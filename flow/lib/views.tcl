@@ -50,6 +50,9 @@ report_clock_latency -digits 1
 
 # timing model, and the constraints it was written from for the check
 set views_dir $build_dir/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set views_dir $::env(VIEW_DIR)
+}
 file mkdir $views_dir
 set liberty_file $views_dir/${design}_$view_name.lib
 write_timing_model -library_name ${design}_$view_name -cell_name $design $liberty_file
