@@ -5,16 +5,16 @@ albite_eu,bench_readout_rate,1
 albite_eu,bench_window_end_ns,6149
 albite_eu,bench_window_start_ns,2800
 albite_eu,bench_writeback_cycles,8
-albite_eu,cell_area_um2,5921.81
+albite_eu,cell_area_um2,6080.36
 albite_eu,core_area_um2,23299.1
 albite_eu,die_area_um2,24649.3
 albite_eu,excepted_endpoints,276
 albite_eu,exceptions,21
-albite_eu,hold_slack_ns,0.008214
+albite_eu,hold_slack_ns,0.007659
 albite_eu,max_delays_ns,1
 albite_eu,period_ns,1
-albite_eu,power_mw,58.2768
-albite_eu,setup_slack_ns,0.059318
+albite_eu,power_mw,58.5034
+albite_eu,setup_slack_ns,0.081533
 albite_eu,synth_cells,33520
 albite_eu,timed_endpoints,38029
-albite_eu,wire_length_um,347077
+albite_eu,wire_length_um,351410
