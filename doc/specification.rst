@@ -338,6 +338,18 @@ east-west leg on M6 and its north-south leg on M7. Insertion delay is at most
 350 ps and skew at most 80 ps at every corner, over every sink, registers and
 SRAM clock pins alike.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells in 47 islands on a grid of about 20 um let a logic fix after
+tape-out change only metal and vias. Each island holds two inverters, a
+buffer, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, an XNOR2 and a scan
+flip-flop, with every input tied low through the island's own tie cell and
+every output open. The islands are fixed before global placement and kept
+from repair. The spare flip-flops are sinks of the clock tree and stay off the
+scan chains. The plan, the map and the procedure of a metal-only change are
+in the Albite-EU spare cells and metal-only changes document.
+
 Budgets
 -------
 
