@@ -330,9 +330,10 @@ foreach kind {same other port} {
   set buffered($kind) 0
   set buffers($kind) 0
 }
+# spare flip-flops have their scan input tied and are on no chain
 foreach inst [$block getInsts] {
   set scan_input [$inst findITerm SI]
-  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
+  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL" || [string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   lassign [link_source $scan_input] source held
