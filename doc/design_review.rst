@@ -198,3 +198,55 @@ run signoff-2, figures after those of run signoff-3.
        crossbar cycle at SS (``make report_worst_paths``).
      - Recorded in ``runs/signoff-3.rst``. The crossbar cycle has +498.7 ps
        at SS.
+
+Release 1.1 review
+------------------
+
+Release 1.0 was read again as the shader core's integrator and as a layout
+reviewer would read it, before the block joins a tape-out database. Figures
+after are those of run signoff-4, and of the release run of 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Case
+     - Check
+     - Outcome
+   * - A logic fix after tape-out may change only metal and vias, and the
+       block had no spare cells, so any fix would need new base layers for
+       the whole shader core.
+     - Floorplan check (islands complete, fixed, tied, outputs open, every
+       row within 20 um of an island), sign-off's structure and equivalence
+       checks, and a trial change judged by sign-off's ``frozen`` check.
+     - Fixed. 564 spares in 47 islands on a 20 um grid, 74.7 um2 with their
+       tie cells. Setup +81.5 ps, hold +9.0 ps func and +7.7 ps shift at FF
+       (+59.3, +9.7 and +8.2 at release 1.0). Placed cells 38,452 to 40,262,
+       most of the rest hold buffers on the SRAM inputs after the tree moved
+       (``runs/signoff-4.rst``). The trial of two spare inverters passed the
+       whole sign-off with ``frozen`` on the base layers
+       (``runs/eco-trial-1.rst``).
+   * - The timing models were said to carry the ``BUFx2_ASAP7_75t_L`` input
+       driver in every arc, about 25 ps on the clock ports, so the level
+       above would read hold from the block 23 ps better than flat timing.
+     - The four models written again with the drivers kept and compared arc
+       by arc (``make views-driver-comparison``), and the views check, which
+       fails a model written from constraints with a driving cell.
+     - Not a fault. The models of release 1.0 were written without the
+       drivers, and with them they come out byte for byte the same, because
+       each arc is a table over the transition at the block's pin. The
+       integration notes say what each arc assumes of driver and load
+       (``runs/views-driver.rst``).
+   * - The release run was ``signoff run`` without ``--release``, and the
+       planted fault of the DRC window check was run by hand.
+     - ``make signoff`` runs ``signoff run --release``, and the narrow-wire
+       fault is a ``[[fault]]`` that runs only there, on the window that
+       holds the wire.
+     - Fixed in ``make signoff``. The release run's outcome is in
+       ``runs/release-1.1.rst``.
+   * - The GDS of a rebuild of release 1.0 had the size of the one on record
+       and another hash, because the stream wrote the time of the run into
+       its headers, so the hash identified nothing.
+     - Two builds of one commit, streamed apart, compared byte for byte.
+     - Fixed. The headers carry the commit's date, and the release record
+       gives the hash that a rebuild reproduces.

@@ -72,6 +72,24 @@ name in this folder.
      - 0
      - 0
      - 5,922
+   * - `views-driver <views-driver.rst>`_
+     - 1e6c721, 6653282
+     - timing models with and without input drivers
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not kept
+   * - `signoff-4 <signoff-4.rst>`_
+     - 6653282
+     - whole sign-off with spare islands, PASS
+     - +81.5
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 6,080
 
 WNS, TNS and hold of the routed runs are sign-off's, at its worst mode and
 corner. Area is the standard-cell area without taps, filler and decap; the
