@@ -223,8 +223,9 @@ after are those of run signoff-4, and of the release run of 1.1.
        tie cells. Setup +81.5 ps, hold +9.0 ps func and +7.7 ps shift at FF
        (+59.3, +9.7 and +8.2 at release 1.0). Placed cells 38,452 to 40,262,
        most of the rest hold buffers on the SRAM inputs after the tree moved
-       (``runs/signoff-4.rst``). The trial of two spare inverters passed the
-       whole sign-off with ``frozen`` on the base layers
+       (``runs/signoff-4.rst``). The trial of two spare inverters passed
+       ``frozen`` on the base layers and every other check but ``record``,
+       which had no figures of a metal-only change yet
        (``runs/eco-trial-1.rst``).
    * - The timing models were said to carry the ``BUFx2_ASAP7_75t_L`` input
        driver in every arc, about 25 ps on the clock ports, so the level

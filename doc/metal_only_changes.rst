@@ -155,9 +155,24 @@ The change is made in these steps:
    takes the block's configuration and limits), with its own output folder
    ``build/signoff/eco_NAME``. Its ``frozen`` check holds the base layers,
    the clock tree, the pins and the outline to the final layout, and its
-   goals allow no cell to be added, removed or moved.
+   goals allow no cell to be added, removed or moved. The first run of a
+   change takes ``RECORD=1``, which writes its figures to the record of
+   sign-off runs under ``albite_eu-eco``; they are committed with the
+   change, and the runs after it are compared with them.
 
 A change that alters the function also needs its RTL patch in ``eco/``, the
 netlist synthesized from the patched RTL as the reference of the equivalence
 checks, and a testbench run of the new function. That part is not scripted
 yet, because no functional fix has been made.
+
+Trial
+-----
+
+The trial ``eco/trial_inverter_pair.tcl`` put the two inverters of island
+``spare_x3y0`` in series into the data input of ``u_csr.skipped_count[1]``,
+which keeps the function as it is. The stage routed four nets again with no
+router violation, and the register's setup slack at SS fell from +627.2 to
++578.6 ps. The whole sign-off of the result passed every check but
+``record``, which had no figures of a metal-only change to compare with yet,
+and ``frozen`` found no change in the base layers, the clock tree, the pins
+or the outline. The run record is ``runs/eco-trial-1.rst``.

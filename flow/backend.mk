@@ -107,8 +107,11 @@ $(ECO_DIR)/$(DESIGN).def $(ECO_DIR)/$(DESIGN).v: $(ECO_DIR)/$(DESIGN).odb
 $(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/$(DESIGN).odb flow/lib/stream_gds.py
 	$(PYTHON) flow/lib/stream_gds.py @$(ECO_DIR)/stream.args --date $(GDS_DATE) > $(ECO_DIR)/stream.log 2>&1
 
+# The first run of a change takes RECORD=1, which writes its figures to the
+# record, for the runs after it to be compared with.
 metal-eco-signoff: $(ECO_DIR)/$(DESIGN).gds
 	signoff run signoff/$(DESIGN)_eco.toml -D layout=$(ECO_DIR) -j $(THREADS) --out build/signoff/eco_$(METAL_ECO) \
+	  $(if $(RECORD),--record) \
 	  > build/signoff_eco_$(METAL_ECO).log 2>&1; status=$$?; tail -n 40 build/signoff_eco_$(METAL_ECO).log; exit $$status
 
 # the committed map of the spare islands, as a table and a picture

@@ -90,6 +90,15 @@ name in this folder.
      - 0
      - 0
      - 6,080
+   * - `eco-trial-1 <eco-trial-1.rst>`_
+     - 6653282, af10d8a
+     - metal-only trial and whole sign-off, record failed
+     - +81.5
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 6,080
 
 WNS, TNS and hold of the routed runs are sign-off's, at its worst mode and
 corner. Area is the standard-cell area without taps, filler and decap; the
