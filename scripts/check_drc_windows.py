@@ -113,9 +113,11 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("deck")
     parser.add_argument("scratch")
-    parser.add_argument("folders", nargs="+", type=Path)
+    parser.add_argument("folders", nargs="*", type=Path, help="sign-off runs, for their windows and stock rules")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--all", action="store_true")
+    parser.add_argument("--stock", type=Path,
+                        help="file of the stock rules, one a line, in place of those of the sign-off runs")
     parser.add_argument("--only", nargs="*", default=[],
                         help="windows by name, such as c00r00, checked whether drawn or not; the rest is not required")
     arguments = parser.parse_args()
@@ -128,8 +130,18 @@ def main():
     grid = Grid(tops[0].dbbox())
     del layout
 
+    if not arguments.folders and not (arguments.only and arguments.stock):
+        fail("no sign-off run given, which only a list of windows with a file of stock rules can do without")
     drawn = drawn_windows(arguments.folders, grid)
-    stock = stock_rules(arguments.folders)
+    if arguments.stock:
+        if not arguments.stock.exists():
+            fail(f"no {arguments.stock}")
+        stock = {line.split()[0] for line in arguments.stock.read_text().splitlines()
+                 if line.strip() and not line.startswith("#")}
+        if not stock:
+            fail(f"{arguments.stock}: no rules")
+    else:
+        stock = stock_rules(arguments.folders)
     tiles = [(column, row) for row in range(grid.rows) for column in range(grid.columns)]
     chosen = tiles if arguments.all else [tile for tile in tiles if tile not in drawn]
     if arguments.only:
@@ -138,7 +150,8 @@ def main():
             fail(f"windows {' '.join(arguments.only)} asked for, {len(chosen)} of them on the die")
     print(f"die: {grid.columns} x {grid.rows} windows of {grid.width:.3f} x {grid.height:.3f} um")
     print(f"drawn by sign-off in {len(arguments.folders)} runs: {len(drawn)} windows; checked here: {len(chosen)}")
-    print(f"stock rules, from sign-off's markers: {' '.join(sorted(stock))}")
+    source = arguments.stock if arguments.stock else "sign-off's markers"
+    print(f"stock rules, from {source}: {' '.join(sorted(stock))}")
 
     # the deck takes a relative report path from the layout's folder
     scratch = os.path.abspath(arguments.scratch)

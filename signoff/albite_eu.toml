@@ -152,11 +152,13 @@ needs = [
 ]
 
 # The DRC window check takes half an hour over the die, so its fault runs
-# only at a release, on the corner window where the narrow wire is drawn.
+# only at a release, on the corner window where the narrow wire is drawn. The
+# copy of the project holds no finished sign-off run, so the stock rules come
+# from the committed list.
 [[fault]]
 name = "narrow_m3_wire"
 build = "python3 tests/faults/narrow_wire.py build/albite_eu/final/albite_eu.gds build/albite_eu/final/albite_eu.gds"
-command = "make check_drc_windows AS_BUILT=1 DRC_WINDOWS=c00r00 DRC_JOBS=1"
+command = "make check_drc_windows AS_BUILT=1 DRC_WINDOWS=c00r00 DRC_FOLDERS= DRC_STOCK=tests/cases/drc_stock_rules.txt DRC_JOBS=1"
 says = "CHECK drc_windows FAIL markers beyond stock rules"
 needs = ["build/albite_eu/final/albite_eu.gds"]
 release = true
