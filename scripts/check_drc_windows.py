@@ -65,6 +65,18 @@ def marker_box(item):
     return box
 
 
+def rule_name(category):
+    # A rule with a blank name is named by its description. The deck names
+    # some rules by the rule twice and the description after a colon, such as
+    # "LIG.LISD.S.7LIG.LISD.S.7 : Min. corner-to-corner spacing ...".
+    text = category.name().strip() or category.description
+    text = text.split(":")[0].strip()
+    half = len(text) // 2
+    if len(text) % 2 == 0 and text[:half] == text[half:]:
+        text = text[:half]
+    return text
+
+
 def run_window(task):
     gds, deck, scratch, tile, window = task
     column, row = tile
@@ -101,9 +113,7 @@ def run_window(task):
         centre_y = (box.bottom + box.top) / 2
         if left <= centre_x < right and bottom <= centre_y < top_edge:
             category = database.category_by_id(item.category_id())
-            # a rule with a blank name is named by its description
-            rule = category.name().strip() or category.description.split(":")[0].strip()
-            counts[rule] = counts.get(rule, 0) + 1
+            counts[rule_name(category)] = counts.get(rule_name(category), 0) + 1
     os.remove(window_gds)
     return name, counts, None
 
