@@ -204,7 +204,8 @@ Release 1.1 review
 
 Release 1.0 was read again as the shader core's integrator and as a layout
 reviewer would read it, before the block joins a tape-out database. Figures
-after are those of run signoff-4, and of the release run of 1.1.
+after are those of run signoff-4, and of the release run of 1.1, which gave
+the same.
 
 .. list-table::
    :header-rows: 1
@@ -243,11 +244,16 @@ after are those of run signoff-4, and of the release run of 1.1.
      - ``make signoff`` runs ``signoff run --release``, and the narrow-wire
        fault is a ``[[fault]]`` that runs only there, on the window that
        holds the wire.
-     - Fixed in ``make signoff``. The release run's outcome is in
-       ``runs/release-1.1.rst``.
+     - Fixed. The release run of 1.1 gave SIGNOFF PASS with ``--release``
+       and 8 of 8 faults caught, and the release bars did not refuse the
+       project's own pending row. Two earlier release runs failed on the
+       window check, once because the fault's copy of the project held no
+       finished sign-off run, and once on a rule that the deck names twice
+       (``runs/release-1.1.rst``).
    * - The GDS of a rebuild of release 1.0 had the size of the one on record
        and another hash, because the stream wrote the time of the run into
        its headers, so the hash identified nothing.
      - Two builds of one commit, streamed apart, compared byte for byte.
-     - Fixed. The headers carry the commit's date, and the release record
-       gives the hash that a rebuild reproduces.
+     - Fixed. The headers carry the commit's date. Two builds of the release
+       commit from empty build folders gave the same GDS (SHA-256
+       1efb9de2347bd8b6...), which the release record gives.

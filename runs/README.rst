@@ -90,6 +90,15 @@ name in this folder.
      - 0
      - 0
      - 6,080
+   * - `release-1.1 <release-1.1.rst>`_
+     - ec1cc1e
+     - clean checkout to whole sign-off with --release, PASS
+     - +81.5
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 6,080
    * - `eco-trial-1 <eco-trial-1.rst>`_
      - 6653282, af10d8a
      - metal-only trial and whole sign-off, record failed
