@@ -1,10 +1,10 @@
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr --version; eqcheck --version; poppy --version)
 
-synthesize = RTL_FILES="$(1)" gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl > $(BUILD)/synth/log 2>&1
+synthesize = RTL_FILES="$(1)" gatesyn --run-record $(BUILD_DIR)/synth/run.json tools/synth.tcl > $(BUILD_DIR)/synth/log 2>&1
 
 # the reference for the equivalence check, from the same copy of the RTL as the netlist
 reference = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(call setting,slow_liberty_files)) --remove-port scan_out \
-  --findings $(BUILD)/synth/reference.findings -o $(BUILD)/synth/reference.v $(1) > $(BUILD)/synth/reference.log 2>&1
+  --findings $(BUILD_DIR)/synth/reference.findings -o $(BUILD_DIR)/synth/reference.v $(1) > $(BUILD_DIR)/synth/reference.log 2>&1
 
 layout = mkdir -p $(BUILD)/$(1) && $(2) laypnr -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/log -exit flow/lib/$(1).tcl > /dev/null
 
@@ -39,23 +39,23 @@ compiled_run = $(1)/bench +verilator+rand+reset+2 +verilator+seed+1 > $(2) 2>&1
 # program's name, the top, then defines and files
 compiled_program = poppy verilate --binary --timing -Wno-fatal -Mdir $(1) -o $(2) --top $(3) $(4)
 
-# The placed netlist against the RTL. The checker refuses paths through
-# links, so it runs in the real build folder with its inputs one folder
-# below. The scan outputs come off both sides and scan_en is held low, which
-# takes the chains out of the comparison.
-equivalence_dir = $(realpath $(BUILD))/eqcheck
+# A netlist against the RTL that a synthesis folder was made from: the
+# netlist, the synthesis folder and the work folder. The checker refuses
+# paths through links, so the work folder must be a real path, with the
+# inputs one folder below. The scan outputs come off both sides and scan_en
+# is held low, which takes the chains out of the comparison.
 equivalence_libraries = $(call setting,slow_liberty_files)
 
 define equivalence
-	rm -rf $(equivalence_dir) && mkdir -p $(equivalence_dir)/input
-	cp $(BUILD)/synth/reference.v $(BUILD)/synth/reference.v.boxes $(equivalence_dir)/input/
+	rm -rf $(3) && mkdir -p $(3)/input
+	cp $(2)/reference.v $(2)/reference.v.boxes $(3)/input/
 	perl -0pe 's/,\s*scan_out\s*\)/)/; s/\boutput\s+(\[\d+:\d+\]\s+)?scan_out;/wire $$1scan_out;/' \
-	  $(BUILD)/$(1)/$(DESIGN).v > $(equivalence_dir)/input/netlist.v
-	cp -r $(BUILD)/synth/stages $(equivalence_dir)/input/stages
+	  $(1) > $(3)/input/netlist.v
+	cp -r $(2)/stages $(3)/input/stages
 	sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@THREADS@|$(THREADS)|' \
 	  -e "s|@LIBRARIES@|$(call yaml_list,$(equivalence_libraries))|" \
-	  -e "s|@IGNORED@|$(call yaml_list,$(call setting,tap_cell))|" tools/eqcheck.yaml > $(equivalence_dir)/job.yaml
-	cd $(equivalence_dir) && eqcheck --config job.yaml > log 2>&1
+	  -e "s|@IGNORED@|$(call yaml_list,$(call setting,tap_cell))|" tools/eqcheck.yaml > $(3)/job.yaml
+	cd $(3) && eqcheck --config job.yaml > log 2>&1
 endef
 
 .PHONY: eqcheck
