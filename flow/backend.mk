@@ -63,14 +63,16 @@ $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN
 # The GDS is merged by KLayout from the final DEF and the cell libraries. Its
 # headers carry the date of the commit that it is built from, so that two
 # builds of one commit give the same bytes. SOURCE_DATE_EPOCH overrides it.
+# The final layout is the release 1.1 base, so its GDS keeps the date of
+# that release's commit (2026-12-20 11:32:27 UTC) and its bytes.
 GDS_DATE := $(or $(SOURCE_DATE_EPOCH),$(shell git log -1 --format=%ct HEAD 2>/dev/null))
+BASE_GDS_DATE := 1797766347
 
 $(STAMPS)/gds: $(BUILD)/final/$(DESIGN).odb FORCE
-	$(call stamp,$(BUILD)/final/$(DESIGN).def $(BUILD)/finish/stream.args flow/lib/stream_gds.py,date $(GDS_DATE))
+	$(call stamp,$(BUILD)/final/$(DESIGN).def $(BUILD)/finish/stream.args flow/lib/stream_gds.py,date $(BASE_GDS_DATE))
 
 $(BUILD)/final/$(DESIGN).gds: $(STAMPS)/gds
-	@test -n "$(GDS_DATE)" || { echo "no commit date for the GDS headers: set SOURCE_DATE_EPOCH"; exit 1; }
-	$(PYTHON) flow/lib/stream_gds.py @$(BUILD)/finish/stream.args --date $(GDS_DATE) > $(BUILD)/finish/stream.log 2>&1
+	$(PYTHON) flow/lib/stream_gds.py @$(BUILD)/finish/stream.args --date $(BASE_GDS_DATE) > $(BUILD)/finish/stream.log 2>&1
 
 $(BUILD)/routed.png: $(BUILD)/final/$(DESIGN).odb flow/lib/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/routed_picture.tcl > $(BUILD)/routed_picture.log 2>&1
@@ -85,7 +87,6 @@ layout-picture: $(BUILD)/routed.png
 # the nets that it touches are routed again, and the result gets a GDS and
 # a sign-off run of its own, whose frozen check holds the base layers to the
 # final layout.
-METAL_ECO ?=
 ECO_DIR := $(BUILD)/metal_eco/$(METAL_ECO)
 
 .PHONY: metal-eco metal-eco-signoff
@@ -104,13 +105,21 @@ $(ECO_DIR)/$(DESIGN).odb: $(STAMPS)/metal_eco_$(METAL_ECO)
 
 $(ECO_DIR)/$(DESIGN).def $(ECO_DIR)/$(DESIGN).v: $(ECO_DIR)/$(DESIGN).odb
 
-$(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/$(DESIGN).odb flow/lib/stream_gds.py
+$(STAMPS)/metal_eco_$(METAL_ECO)_gds: $(ECO_DIR)/$(DESIGN).odb FORCE
+	$(call stamp,$(ECO_DIR)/$(DESIGN).def $(ECO_DIR)/stream.args flow/lib/stream_gds.py,date $(GDS_DATE))
+
+$(ECO_DIR)/$(DESIGN).gds: $(STAMPS)/metal_eco_$(METAL_ECO)_gds
+	@test -n "$(GDS_DATE)" || { echo "no commit date for the GDS headers: set SOURCE_DATE_EPOCH"; exit 1; }
 	$(PYTHON) flow/lib/stream_gds.py @$(ECO_DIR)/stream.args --date $(GDS_DATE) > $(ECO_DIR)/stream.log 2>&1
 
-# The first run of a change takes RECORD=1, which writes its figures to the
-# record, for the runs after it to be compared with.
-metal-eco-signoff: $(ECO_DIR)/$(DESIGN).gds
-	signoff run signoff/$(DESIGN)_eco.toml -D layout=$(ECO_DIR) -j $(THREADS) --out build/signoff/eco_$(METAL_ECO) \
+# A change with a configuration of its own (signoff/DESIGN_NAME.toml) is
+# judged by it, and one without by the general one on its layout. The first
+# run of a change takes RECORD=1, which writes its figures to the record, for
+# the runs after it to be compared with.
+ECO_CONFIG = $(if $(wildcard signoff/$(DESIGN)_$(METAL_ECO).toml),signoff/$(DESIGN)_$(METAL_ECO).toml,signoff/$(DESIGN)_eco.toml -D layout=$(ECO_DIR))
+
+metal-eco-signoff: $(ECO_DIR)/$(DESIGN).gds $(if $(CHANGE_PATCHES),$(PATCHED)/synth/$(DESIGN).v) views
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/eco_$(METAL_ECO) \
 	  $(if $(RECORD),--record) \
 	  > build/signoff_eco_$(METAL_ECO).log 2>&1; status=$$?; tail -n 40 build/signoff_eco_$(METAL_ECO).log; exit $$status
 

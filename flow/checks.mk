@@ -1,6 +1,5 @@
 CHECKS := build/checks
-CHECK_STAGE ?= final
-CHECK_LAYOUT = $(BUILD)/$(CHECK_STAGE)/$(DESIGN)
+CHECK_LAYOUT = $(JUDGED_DIR)/$(DESIGN)
 CHECK_PARASITICS ?= $(CHECK_LAYOUT).spef
 CHAIN_LISTS = $(BUILD)/scan/chains.txt
 SCAN_DIR := $(CHECKS)/scan
@@ -54,9 +53,11 @@ check_scan_shift: $(call as_built,$(CHECK_LAYOUT).v $(CHAIN_LISTS))
 	  cat $(SCAN_DIR)/shift.log; $(call passed,$(SCAN_DIR)/shift.log)
 
 # four-state simulation of the RTL through and after reset
-check_reset_x:
+CHECK_RTL := $(if $(RELEASE_CHANGE),$(addprefix $(BUILD)/patched/$(RELEASE_CHANGE)/rtl/,$(notdir $(RTL_FILES))),$(RTL_FILES))
+
+check_reset_x: $(if $(RELEASE_CHANGE),$(BUILD)/patched/$(RELEASE_CHANGE)/design.json)
 	@mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(RTL_FILES) $(sort $(wildcard tb/cells/*.sv)) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	printf '%s\n' $(CHECK_RTL) $(sort $(wildcard tb/cells/*.sv)) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/files.f
 	$(call four_state_simulation,$(XCHECK_DIR)/files.f,xcheck_tb,$(XCHECK_DIR)/sim.log); status=$$?; \
 	  cat $(XCHECK_DIR)/sim.log; $(call passed,$(XCHECK_DIR)/sim.log)
 
@@ -77,10 +78,10 @@ DRC_WINDOWS ?=
 DRC_STOCK ?=
 DRC_STOCK_FILE := tests/cases/drc_stock_rules.txt
 
-check_drc_windows: $(call as_built,$(BUILD)/final/$(DESIGN).gds)
+check_drc_windows: $(call as_built,$(CHECK_LAYOUT).gds)
 	@mkdir -p $(CHECKS)
 	rm -rf $(CHECKS)/drc_windows
-	$(PYTHON) scripts/check_drc_windows.py $(BUILD)/final/$(DESIGN).gds $(DRC_DECK) $(CHECKS)/drc_windows \
+	$(PYTHON) scripts/check_drc_windows.py $(CHECK_LAYOUT).gds $(DRC_DECK) $(CHECKS)/drc_windows \
 	  $(DRC_FOLDERS) --jobs $(DRC_JOBS) $(if $(DRC_WINDOWS),--only $(DRC_WINDOWS)) $(if $(DRC_STOCK),--stock $(DRC_STOCK)) \
 	  > $(CHECKS)/drc_windows.log 2>&1; status=$$?; \
 	  grep -v '^c[0-9]*r[0-9]*: [0-9]* markers, 0 beyond stock' $(CHECKS)/drc_windows.log; $(call passed,$(CHECKS)/drc_windows.log)

@@ -1,6 +1,6 @@
 VIEWS := $(BUILD)/views
 VIEWS_SCRATCH := build/views
-FINAL := $(BUILD)/final/$(DESIGN)
+FINAL := $(JUDGED_DIR)/$(DESIGN)
 TIMING_VIEWS := SS FF shift_SS shift_FF
 COMMITTED_VIEWS := $(DESIGN).lef $(foreach view,$(TIMING_VIEWS),$(DESIGN)_$(view).lib) $(DESIGN).scan
 VIEW_FILES := $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(addprefix $(VIEWS)/$(DESIGN),.v .spef _func.sdc _shift.sdc .gds)
@@ -21,7 +21,7 @@ define timing_view
 	@mkdir -p $(VIEWS_SCRATCH)
 	sed '/^\s*set_driving_cell/d' constraints/$(DESIGN)_$(2).sdc > $(VIEWS_SCRATCH)/$(DESIGN)_$(3).sdc
 	$(call layout,views,$(REPORT_MODE) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SCRATCH=$(VIEWS_SCRATCH) \
-	  SDC_FILE=$(VIEWS_SCRATCH)/$(DESIGN)_$(3).sdc)
+	  VIEW_LAYOUT=$(JUDGED_DIR) SDC_FILE=$(VIEWS_SCRATCH)/$(DESIGN)_$(3).sdc)
 	mv $(VIEWS)/log $(VIEWS)/$(3).log
 endef
 
@@ -101,7 +101,7 @@ views-driver-comparison: $(VIEWS_DRIVER)/comparison.txt
 $(DRIVER_MODELS): $(VIEWS_DRIVER)/$(DESIGN)_%.lib: $(call as_built,$(STAMPS)/views) flow/lib/views.tcl $(FUNC_SDC) $(SHIFT_SDC) \
   | $(call as_built,$(FLOW_MODELS))
 	@mkdir -p $(VIEWS_DRIVER)
-	$(call layout,views,$(REPORT_MODE) VIEW_CORNER=$(if $(filter %SS,$*),slow,fast) VIEW_MODE=$(call view_mode,$*) \
+	$(call layout,views,$(REPORT_MODE) VIEW_CORNER=$(if $(filter %SS,$*),slow,fast) VIEW_MODE=$(call view_mode,$*) VIEW_LAYOUT=$(JUDGED_DIR) \
 	  VIEW_SCRATCH=$(VIEWS_DRIVER) VIEW_DIR=$(VIEWS_DRIVER) SDC_FILE=constraints/$(DESIGN)_$(call view_mode,$*).sdc)
 	mv $(VIEWS)/log $(VIEWS_DRIVER)/$*.log
 

@@ -82,6 +82,13 @@ run.
      - 55,400,085
      - 02d0445f64f447d8
 
+The whole digests, as ``sha256sum`` gives them for the files of the build
+folder of the release run (``build/albite_eu/final``, which the views copy)::
+
+   f9ea73eac245f7d68ac3a9bb06b31c5d4dc0894678b2bc0e600a6df6f34bc5f6  build/albite_eu/final/albite_eu.v
+   02d0445f64f447d898ba48078644449bd01384e89bc250327eec82b5a2eae3f8  build/albite_eu/final/albite_eu.spef
+   1efb9de2347bd8b621e77ec175c40dae334c6328070305ca502fab8d200174ce  build/albite_eu/final/albite_eu.gds
+
 The netlist and SPEF equal those of the signoff-4 layout, so the layout is
 the one that signoff-4 signed off. Two builds of commit 88dbf7c, streamed the
 same way, also agreed with each other (7fd58012aaff3cfd).

@@ -1,6 +1,9 @@
 `ifndef DUT
 `define DUT albite_eu
 `endif
+`ifndef CASE_DIR
+`define CASE_DIR "tests/cases"
+`endif
 `ifndef DUT_LANES
 `define DUT_LANES 8
 `endif
@@ -1466,7 +1469,7 @@ module albite_eu_tb;
     end
     random_state = 32'h9E3779B9 ^ seed;
     void'(next_random());
-    path = test_name == "random" ? $sformatf("tests/cases/random_%0d.hex", seed) : $sformatf("tests/cases/%s.hex", test_name);
+    path = test_name == "random" ? $sformatf("%s/random_%0d.hex", `CASE_DIR, seed) : $sformatf("%s/%s.hex", `CASE_DIR, test_name);
 
     for (int index = 0; index < RECORDS; index++) begin
       records[index] = {8'hFF, 184'd0};

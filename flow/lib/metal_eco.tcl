@@ -95,6 +95,7 @@ proc spare_free {inst} {
 
 # the free spare of a kind nearest a point, such as [take_spare inv {*}[pins_centre $net]]
 set taken_spares {}
+set taken_record {}
 
 proc take_spare {kind x y} {
   set nearest {}
@@ -120,6 +121,7 @@ proc take_spare {kind x y} {
   $inst setDoNotTouch 0
   [[[$::block findInst ${island}_tie] findITerm L] getNet] setDoNotTouch 0
   puts [format "metal eco: %s taken, %.1f um from the point" [$inst getName] [microns [lindex $nearest 0]]]
+  lappend ::taken_record [format "%s %s %s %.1f" [$inst getName] $kind $island [microns [lindex $nearest 0]]]
   return $inst
 }
 
@@ -141,6 +143,9 @@ foreach net [dict values $touched] {
   }
 }
 puts "metal eco: [dict size $touched] nets routed again: [lsort [dict keys $touched]]"
+set listing [open $output_dir/taken_spares.txt w]
+puts $listing [join $taken_record \n]
+close $listing
 global_route -end_incremental
 
 lassign [split $signal_layers -] bottom_layer top_layer

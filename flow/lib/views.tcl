@@ -36,7 +36,7 @@ foreach library [corner_liberty_files $corner] {
 # SPEF. The first read gives the clock arrivals that the port budgets count
 # from, and the second applies the output loads of the constraints, which
 # the timer takes only from a later read.
-set final_dir $build_dir/final
+set final_dir $::env(VIEW_LAYOUT)
 read_db $final_dir/$design.odb
 read_spef $final_dir/$design.spef
 set ::clock_tree_built 1
