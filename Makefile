@@ -6,6 +6,13 @@ STAMPS := $(BUILD)/stamps
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
 
+# Release 1.2 is the release 1.1 layout after this metal-only change, named
+# after its files in eco/. The checks, views and sign-off follow the changed
+# layout, and METAL_ECO=NAME builds another change on the same base.
+RELEASE_CHANGE := revision_register
+METAL_ECO ?= $(RELEASE_CHANGE)
+JUDGED_DIR := $(if $(RELEASE_CHANGE),$(BUILD)/metal_eco/$(RELEASE_CHANGE),$(BUILD)/final)
+
 export DESIGN THREADS BLOCK_DIR
 export BUILD_DIR := $(BUILD)
 export SDC_FILE := $(FUNC_SDC)
@@ -46,7 +53,7 @@ LAYOUT_SCRIPTS := flow/lib/load.tcl $(BLOCK_DIR)/setup.tcl $(FUNC_SDC)
 LAYOUT_SETTINGS := $(TOOL_VERSIONS) threads $(THREADS) $(LAYOUT_MODE)
 
 .DELETE_ON_ERROR:
-CI_STEPS := ci-function ci-flow ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-function ci-change ci-flow ci-equivalence ci-early ci-floorplan
 
 .PHONY: all synth outline floorplan grid place report check equivalence ci $(CI_STEPS) test-lane test-lanes4 final signoff clean FORCE
 
@@ -121,7 +128,7 @@ check: $(BUILD)/detail_place/$(DESIGN).odb
 
 # equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/detail_place/$(DESIGN).odb
-	$(call equivalence,detail_place)
+	$(call equivalence,$(BUILD)/detail_place/$(DESIGN).v,$(BUILD)/synth,$(realpath $(BUILD))/eqcheck)
 
 # continuous integration: each step runs even when an earlier one fails
 ci:
@@ -134,6 +141,10 @@ ci:
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
+
+# the testbench, coverage and mutants on the copy that the release's change patches
+ci-change: patched
+	signoff run signoff/$(DESIGN)_$(RELEASE_CHANGE).toml --only design,bench,coverage,mutants -j $(THREADS) --out build/ci/change
 
 ci-flow: check
 
@@ -169,17 +180,19 @@ build/tests:
 
 test-lane test-lanes4: | build/tests
 
-# whole layout, then sign-off with the release bars and the project's own checks
+# The base layout, held to the release 1.1 record, then the change on it and
+# sign-off of the changed layout with the release bars and the project's own
+# checks
 final: gds routed_picture
 
-signoff: final views
-	signoff run signoff/$(DESIGN).toml --release -j $(THREADS) > build/signoff.log 2>&1; status=$$?; tail -n 40 build/signoff.log; \
-	  $(MAKE) --no-print-directory checks; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+signoff: final check_base metal-eco views
+	signoff run signoff/$(DESIGN)_$(RELEASE_CHANGE).toml --release -j $(THREADS) > build/signoff.log 2>&1; status=$$?; \
+	  tail -n 40 build/signoff.log; $(MAKE) --no-print-directory checks; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)
 
 # clock tree, routing and finishing, and the project's own checks
-include $(wildcard flow/backend.mk flow/checks.mk flow/views.mk flow/reports.mk)
+include $(wildcard flow/backend.mk flow/change.mk flow/checks.mk flow/views.mk flow/reports.mk)
 
 FORCE:

@@ -273,6 +273,12 @@ The register port addresses 32-bit registers by word index.
      - RO
      - 0
      - Cycles with a beat stalled.
+   * - 0x04
+     - REVISION
+     - RO
+     - 0x0102
+     - Bits 15:8 major and bits 7:0 minor revision, 0x0102 at release 1.2.
+       Bits 31:16 read 0. Writes are ignored.
    * - others
      - none
      - RO
@@ -292,6 +298,12 @@ reset. Writes to them are ignored.
 
 A counter read returns a snapshot of the counter taken during the transfer.
 
+REVISION is a constant set in the metal layers, so that a later metal-only
+change can carry its own minor revision without new base layers. Releases 1.0
+and 1.1 read 0 at 0x04, which tells them from release 1.2 and later. The
+address is decoded in all eight bits, so aliases such as 0x05, 0x14, 0x44 and
+0x84 read 0.
+
 Register-port transfers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -303,8 +315,8 @@ never while ``csr_req`` is low, so ``csr_req`` may stay high for the next
 transfer. The master holds ``csr_req`` until the acknowledge, except when it
 is reset itself. A transfer that the master abandons in this way may still be
 acknowledged for one cycle, up to the edge at which the register port's logic
-enters reset, and the master ignores that acknowledge. CTRL and unmapped addresses are acknowledged in the cycle after the
-request is seen. A counter read crosses into ``core_clk`` and back, and takes
+enters reset, and the master ignores that acknowledge. CTRL, REVISION and unmapped addresses are acknowledged in the cycle after
+the request is seen. A counter read crosses into ``core_clk`` and back, and takes
 about four ``cfg_clk`` cycles.
 
 Ordering and hazards

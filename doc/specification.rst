@@ -212,7 +212,8 @@ Units
      - Fill queue, read-out queue and output buffer.
    * - ``eu_csr``
      - 1
-     - Register port, CTRL, counters and their crossing.
+     - Register port, CTRL, REVISION (release 1.2), counters and their
+       crossing.
    * - ``eu_clock_gate``, ``eu_sync``, ``eu_reset_sync``
      - many
      - Wrappers of the ICG cell, the two-flop synchronizer and the reset
@@ -278,7 +279,12 @@ at the north edge stay on their M4 tracks, and the width a multiple of
      - 24,649
 
 After freeze an RTL change needs a reason from a report, a review or a
-failing test.
+failing test. From release 1.1 on, the base layers are in the shader core's
+tape-out database, so a change of function is made in metal on the spare cells
+below. The frozen RTL and testbench stay as they are, and the change's RTL and
+testbench edits are patches that the build applies to a copy, whose netlist is
+the reference of the changed layout. Release 1.2 adds REVISION (Albite-EU
+interface document, Registers) in this way.
 
 The SRAMs stand upright in two rows of four, along the north and south core
 edges and flush with them, so that no short row is left beside a macro. Each
