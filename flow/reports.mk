@@ -41,3 +41,21 @@ report_drc_windows:
 	@mkdir -p $(REPORTS)
 	$(PYTHON) scripts/report_drc_windows.py $(REPORT_DRC) > $(REPORTS)/drc_windows.txt; status=$$?; \
 	  cat $(REPORTS)/drc_windows.txt; [ $$status -eq 0 ]
+
+# paths through the nets that a metal-only change touched, in the func mode
+# at SS and FF, before (the final layout in the base's sign-off run) and after
+# (the changed layout in the change's run)
+CHANGE_SIGNOFF ?= build/signoff/$(DESIGN)_$(METAL_ECO)
+BASE_SIGNOFF ?= build/signoff/$(DESIGN)
+CHANGE_REPORTS := $(foreach side,base change,$(foreach corner,SS FF,report_change_paths_$(side)_$(corner)))
+
+.PHONY: report_change_paths $(CHANGE_REPORTS)
+
+report_change_paths: $(CHANGE_REPORTS)
+
+$(CHANGE_REPORTS): report_change_paths_%:
+	$(call report_session,report_change_paths,func,$(word 2,$(subst _, ,$*)),change_paths_$*,\
+	  REPORT_NETS=$(ECO_DIR)/touched_nets.txt \
+	  REPORT_DEF=$(if $(filter base_%,$*),$(BUILD)/final,$(ECO_DIR))/$(DESIGN).def \
+	  REPORT_SIGNOFF=$(if $(filter base_%,$*),$(BASE_SIGNOFF),$(CHANGE_SIGNOFF)) \
+	  REPORT_SPEF=$(if $(filter base_%,$*),$(BASE_SIGNOFF),$(CHANGE_SIGNOFF))/parasitics)

@@ -146,6 +146,9 @@ puts "metal eco: [dict size $touched] nets routed again: [lsort [dict keys $touc
 set listing [open $output_dir/taken_spares.txt w]
 puts $listing [join $taken_record \n]
 close $listing
+set listing [open $output_dir/touched_nets.txt w]
+puts $listing [join [lsort [dict keys $touched]] \n]
+close $listing
 global_route -end_incremental
 
 lassign [split $signal_layers -] bottom_layer top_layer
