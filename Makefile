@@ -12,6 +12,8 @@ FUNC_SDC := constraints/$(DESIGN)_func.sdc
 RELEASE_CHANGE := revision_register
 METAL_ECO ?= $(RELEASE_CHANGE)
 JUDGED_DIR := $(if $(RELEASE_CHANGE),$(BUILD)/metal_eco/$(RELEASE_CHANGE),$(BUILD)/final)
+SIGNOFF_CONFIG := $(DESIGN)$(if $(RELEASE_CHANGE),_$(RELEASE_CHANGE))
+SIGNOFF_DIR := build/signoff/$(SIGNOFF_CONFIG)
 
 export DESIGN THREADS BLOCK_DIR
 export BUILD_DIR := $(BUILD)
@@ -144,7 +146,7 @@ ci-function:
 
 # the testbench, coverage and mutants on the copy that the release's change patches
 ci-change: patched
-	signoff run signoff/$(DESIGN)_$(RELEASE_CHANGE).toml --only design,bench,coverage,mutants -j $(THREADS) --out build/ci/change
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --only design,bench,coverage,mutants -j $(THREADS) --out build/ci/change
 
 ci-flow: check
 
@@ -186,7 +188,7 @@ test-lane test-lanes4: | build/tests
 final: gds routed_picture
 
 signoff: final check_base metal-eco views
-	signoff run signoff/$(DESIGN)_$(RELEASE_CHANGE).toml --release -j $(THREADS) > build/signoff.log 2>&1; status=$$?; \
+	signoff run signoff/$(SIGNOFF_CONFIG).toml --release -j $(THREADS) > build/signoff.log 2>&1; status=$$?; \
 	  tail -n 40 build/signoff.log; $(MAKE) --no-print-directory checks; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
 clean:

@@ -89,6 +89,9 @@ layout-picture: $(BUILD)/routed.png
 # final layout.
 ECO_DIR := $(BUILD)/metal_eco/$(METAL_ECO)
 
+# the committed list of the spares that a change takes
+METAL_ECO_SPARES = eco/$(METAL_ECO).spares
+
 .PHONY: metal-eco metal-eco-signoff
 
 metal-eco: $(ECO_DIR)/$(DESIGN).gds
@@ -119,12 +122,28 @@ $(ECO_DIR)/$(DESIGN).gds: $(STAMPS)/metal_eco_$(METAL_ECO)_gds
 ECO_CONFIG = $(if $(wildcard signoff/$(DESIGN)_$(METAL_ECO).toml),signoff/$(DESIGN)_$(METAL_ECO).toml,signoff/$(DESIGN)_eco.toml -D layout=$(ECO_DIR))
 
 metal-eco-signoff: $(ECO_DIR)/$(DESIGN).gds $(if $(CHANGE_PATCHES),$(PATCHED)/synth/$(DESIGN).v) views
-	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/eco_$(METAL_ECO) \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN)_$(METAL_ECO) \
 	  $(if $(RECORD),--record) \
 	  > build/signoff_eco_$(METAL_ECO).log 2>&1; status=$$?; tail -n 40 build/signoff_eco_$(METAL_ECO).log; exit $$status
 
-# the committed map of the spare islands, as a table and a picture
+# The committed map of the spare islands of the released layout, as a table
+# and a picture, with the spares that its change takes marked and the free
+# ones counted by island and kind
 .PHONY: spare-map
-spare-map: $(BUILD)/final/$(DESIGN).def scripts/spare_map.py
-	$(PYTHON) scripts/spare_map.py $< $(call setting,spare_prefix) doc/spare_islands.rst doc/spare_islands.png \
-	  $(addprefix --lef ,$(call setting,cell_lefs) $(call setting,macro_lefs))
+spare-map: $(call as_built,$(JUDGED_DIR)/$(DESIGN).def) scripts/spare_map.py
+	$(PYTHON) scripts/spare_map.py $(JUDGED_DIR)/$(DESIGN).def $(call setting,spare_prefix) \
+	  doc/spare_islands.rst doc/spare_islands.png $(addprefix --lef ,$(call setting,cell_lefs) $(call setting,macro_lefs)) \
+	  $(if $(RELEASE_CHANGE),--taken eco/$(RELEASE_CHANGE).spares)
+
+# What a metal-only change alters against the final layout: connections,
+# wires, cells, and the GDS layers, which name the masks that it needs. The
+# layer names come from the kit's layer map.
+LAYER_MAP := $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+
+.PHONY: metal-eco-compare
+metal-eco-compare: $(call as_built,$(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds \
+  $(ECO_DIR)/$(DESIGN).def $(ECO_DIR)/$(DESIGN).gds) scripts/compare_layouts.py
+	$(PYTHON) scripts/compare_layouts.py $(BUILD)/final/$(DESIGN).def $(ECO_DIR)/$(DESIGN).def \
+	  $(BUILD)/final/$(DESIGN).gds $(ECO_DIR)/$(DESIGN).gds $(ECO_DIR)/compare.txt \
+	  --layer-map $(LAYER_MAP) --threads $(THREADS) > $(ECO_DIR)/compare.log 2>&1; \
+	  status=$$?; cat $(ECO_DIR)/compare.log; exit $$status

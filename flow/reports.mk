@@ -1,6 +1,7 @@
 REPORTS := build/reports
-REPORT_LAYOUT ?= $(BUILD)
-REPORT_SIGNOFF ?= build/signoff/$(DESIGN)
+REPORT_LAYOUT ?= $(JUDGED_DIR)
+REPORT_SYNTH ?= $(if $(RELEASE_CHANGE),$(BUILD)/patched/$(RELEASE_CHANGE),$(BUILD))/synth/$(DESIGN).v
+REPORT_SIGNOFF ?= $(SIGNOFF_DIR)
 REPORT_PARASITICS ?= $(REPORT_SIGNOFF)/parasitics
 REPORT_DRC ?= $(REPORT_SIGNOFF) $(wildcard build/drc_seed*)
 REPORT_SESSIONS := func_SS func_FF shift_SS shift_FF
@@ -15,8 +16,8 @@ reports: report_hold_buffers report_worst_paths report_drc_windows
 # its log ends in REPORT DONE.
 define report_session
 	@mkdir -p $(REPORTS)
-	REPORT_DEF=$(REPORT_LAYOUT)/final/$(DESIGN).def REPORT_SPEF=$(REPORT_PARASITICS) REPORT_SIGNOFF=$(REPORT_SIGNOFF) \
-	  REPORT_SYNTH=$(REPORT_LAYOUT)/synth/$(DESIGN).v REPORT_MODE=$(2) REPORT_CORNER=$(3) REPORT_SCRATCH=$(REPORTS) \
+	REPORT_DEF=$(REPORT_LAYOUT)/$(DESIGN).def REPORT_SPEF=$(REPORT_PARASITICS) REPORT_SIGNOFF=$(REPORT_SIGNOFF) \
+	  REPORT_SYNTH=$(REPORT_SYNTH) REPORT_MODE=$(2) REPORT_CORNER=$(3) REPORT_SCRATCH=$(REPORTS) \
 	  REPORT_OUT=$(REPORTS)/$(4).txt $(5) \
 	  openroad -no_splash -no_init -threads 1 -exit scripts/$(1).tcl > $(REPORTS)/$(4).log 2>&1; status=$$?; \
 	  cat $(REPORTS)/$(4).txt; [ $$status -eq 0 ] && tail -n 1 $(REPORTS)/$(4).log | grep -q '^REPORT DONE$$'

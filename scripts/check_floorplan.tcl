@@ -405,6 +405,51 @@ foreach {kind cell count} $spare_set {
     dict set island_set ${kind}_$index $cell
   }
 }
+
+# A metal-only change is judged on its own layout, against the committed
+# list of the spares that it takes. The tool holds one database, so the
+# placed design is dropped before the changed layout is read.
+set spare_layout [expr {[info exists ::env(SPARE_LAYOUT)] ? $::env(SPARE_LAYOUT) : ""}]
+set taken_file [expr {[info exists ::env(SPARES_TAKEN)] ? $::env(SPARES_TAKEN) : ""}]
+if {($spare_layout eq "") != ($taken_file eq "")} {
+  error "SPARE_LAYOUT and SPARES_TAKEN are given together or not at all"
+}
+set taken {}
+if {$taken_file ne ""} {
+  set list_file [open $taken_file]
+  set line_number 0
+  while {[gets $list_file line] >= 0} {
+    incr line_number
+    set name [string trim [regsub {#.*} $line ""]]
+    if {$name eq ""} {
+      continue
+    }
+    if {![regexp {^\S+$} $name]} {
+      error "$taken_file:$line_number: one instance name a line expected, got '$line'"
+    }
+    if {[dict exists $taken $name]} {
+      error "$taken_file:$line_number: $name is listed twice"
+    }
+    dict set taken $name {}
+  }
+  close $list_file
+
+  odb::dbChip_destroy [$database getChip]
+  read_db $spare_layout
+  set block [ord::get_db_block]
+  puts "spare layout: $spare_layout"
+  puts "spares taken: $taken_file, [dict size $taken] listed"
+}
+
+# the first few names of a list, for a message
+proc some {names} {
+  set text [join [lrange $names 0 9] ", "]
+  if {[llength $names] > 10} {
+    append text ", and [expr {[llength $names] - 10}] more"
+  }
+  return $text
+}
+
 set islands {}
 set misnamed 0
 foreach inst [$block getInsts] {
@@ -424,6 +469,9 @@ set unclocked 0
 set used 0
 set spares 0
 set centres {}
+set free 0
+set untied_spares {}
+set used_spares {}
 dict for {island members} $islands {
   set masters [dict map {member inst} $members { [$inst getMaster] getName }]
   if {[lsort -stride 2 $masters] ne [lsort -stride 2 $island_set]} {
@@ -444,19 +492,51 @@ dict for {island members} $islands {
       continue
     }
     incr spares
+
+    # what ties this spare into the logic, pin by pin
+    set name [$inst getName]
+    set outputs {}
+    set inputs {}
+    set clock_ok 1
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
       if {[$iterm isOutputSignal]} {
-        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-          incr used
+        set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        if {$loads > 0} {
+          lappend outputs "$pin drives [$net getName]"
+        } elseif {$net ne "NULL" && $taken_file ne ""} {
+          lappend outputs "$pin on [$net getName] without a load"
         }
       } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
         if {$net eq "NULL" || [clock_root $inst] ne "core_clk"} {
-          incr unclocked
+          set clock_ok 0
         }
       } elseif {[$iterm isInputSignal] && ($net eq "NULL" || $net ne $tie_net)} {
-        incr untied
+        lappend inputs "$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
       }
+    }
+    if {[llength $outputs] + [llength $inputs] == 0 && $clock_ok} {
+      incr free
+    }
+
+    # A listed spare must have left the free state, and every other one
+    # must still be in it.
+    if {[dict exists $taken $name]} {
+      dict set taken $name [concat $inputs $outputs]
+      continue
+    }
+    incr untied [llength $inputs]
+    incr used [llength [lsearch -all $outputs {* drives *}]]
+    if {!$clock_ok} {
+      incr unclocked
+      lappend inputs "clock not from core_clk"
+    }
+    if {[llength $inputs]} {
+      lappend untied_spares "$name ([join $inputs {, }])"
+    }
+    if {[llength $outputs]} {
+      lappend used_spares "$name ([join $outputs {, }])"
     }
   }
   set count [expr {2 * [dict size $members]}]
@@ -465,9 +545,52 @@ dict for {island members} $islands {
 check spare_islands [expr {[dict size $islands] > 0 && $incomplete == 0 && $misnamed == 0}] \
   "$spares spares in [dict size $islands] islands, $incomplete islands without the full set, $misnamed spares named outside an island"
 check spare_fixed [expr {$loose == 0}] "$loose spares or tie cells not fixed in place"
-check spare_inputs [expr {$untied == 0 && $unclocked == 0}] \
-  "$untied spare inputs not on their island's tie cell, $unclocked spare flops not clocked from core_clk"
-check spare_outputs [expr {$used == 0}] "$used spare outputs drive a load"
+if {$taken_file eq ""} {
+  check spare_inputs [expr {$untied == 0 && $unclocked == 0}] \
+    "$untied spare inputs not on their island's tie cell, $unclocked spare flops not clocked from core_clk"
+  check spare_outputs [expr {$used == 0}] "$used spare outputs drive a load"
+} else {
+  set inputs_ok [expr {[llength $untied_spares] == 0}]
+  check spare_inputs $inputs_ok \
+    "$untied inputs of spares not in the list off their island's tie cell, $unclocked spare flops not clocked from core_clk[expr {$inputs_ok ? "" : ": [some $untied_spares]"}]"
+  set outputs_ok [expr {[llength $used_spares] == 0}]
+  check spare_outputs $outputs_ok \
+    "$used outputs of spares not in the list drive a load[expr {$outputs_ok ? "" : ": [some $used_spares]"}]"
+
+  # every listed name must be a spare that the change took
+  set missing {}
+  set foreign {}
+  set still_free {}
+  set changes {}
+  dict for {name connections} $taken {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend missing $name
+    } elseif {![regexp "^${spare_prefix}x\\d+y\\d+_(\\w+)\$" $name -> member] || $member eq "tie"
+              || ![dict exists $island_set $member]} {
+      lappend foreign $name
+    } elseif {[llength $connections] == 0} {
+      lappend still_free $name
+    } else {
+      lappend changes "$name ([join $connections {, }])"
+    }
+  }
+  set listed_ok [expr {[llength $missing] + [llength $foreign] + [llength $still_free] == 0}]
+  set text "[llength $changes] of [dict size $taken] spares in $taken_file taken, $free still free"
+  if {[llength $missing]} {
+    append text "; no such instance: [some $missing]"
+  }
+  if {[llength $foreign]} {
+    append text "; not a spare: [some $foreign]"
+  }
+  if {[llength $still_free]} {
+    append text "; listed but still free: [some $still_free]"
+  }
+  if {$listed_ok && [llength $changes]} {
+    append text ": [some $changes]"
+  }
+  check spare_taken $listed_ok $text
+}
 
 # Every row position lies within one pitch of an island, sampled every 2 um
 # along every fourth row.
