@@ -136,14 +136,18 @@ spare-map: $(call as_built,$(JUDGED_DIR)/$(DESIGN).def) scripts/spare_map.py
 	  $(if $(RELEASE_CHANGE),--taken eco/$(RELEASE_CHANGE).spares)
 
 # What a metal-only change alters against the final layout: connections,
-# wires, cells, and the GDS layers, which name the masks that it needs. The
-# layer names come from the kit's layer map.
+# wires, cells, and the GDS layers, which name the masks that it needs, then
+# the capacitance of the nets that it did not touch. The layer names come
+# from the kit's layer map.
 LAYER_MAP := $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 
 .PHONY: metal-eco-compare
 metal-eco-compare: $(call as_built,$(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds \
-  $(ECO_DIR)/$(DESIGN).def $(ECO_DIR)/$(DESIGN).gds) scripts/compare_layouts.py
+  $(ECO_DIR)/$(DESIGN).def $(ECO_DIR)/$(DESIGN).gds) scripts/compare_layouts.py scripts/compare_parasitics.py
 	$(PYTHON) scripts/compare_layouts.py $(BUILD)/final/$(DESIGN).def $(ECO_DIR)/$(DESIGN).def \
 	  $(BUILD)/final/$(DESIGN).gds $(ECO_DIR)/$(DESIGN).gds $(ECO_DIR)/compare.txt \
 	  --layer-map $(LAYER_MAP) --threads $(THREADS) > $(ECO_DIR)/compare.log 2>&1; \
-	  status=$$?; cat $(ECO_DIR)/compare.log; exit $$status
+	  status=$$?; cat $(ECO_DIR)/compare.log; [ $$status -eq 0 ]
+	$(PYTHON) scripts/compare_parasitics.py $(BUILD)/final/$(DESIGN).spef $(ECO_DIR)/$(DESIGN).spef \
+	  --skip $(ECO_DIR)/touched_nets.txt > $(ECO_DIR)/compare_parasitics.txt; status=$$?; \
+	  cat $(ECO_DIR)/compare_parasitics.txt; exit $$status
