@@ -114,3 +114,22 @@ $(VIEWS_DRIVER)/comparison.txt: $(DRIVER_MODELS) $(call as_built,$(FLOW_MODELS))
 	$(PYTHON) scripts/compare_model_arcs.py --labels with_driver without $(VIEWS_DRIVER) $(VIEWS) > $@.new
 	mv $@.new $@
 	cat $@
+
+# The models of the released layout against those of release 1.1, taken from
+# that release's commit, on the register port's arcs and two of core_clk, at
+# a 20 ps transition and a 10 fF load
+BASE_RELEASE_COMMIT := ec1cc1e
+VIEWS_RELEASE := $(BUILD)/views_release
+RELEASE_ARCS := $(foreach bit,0 1 2 3 4 5 6 7,check:cfg_clk:csr_addr[$(bit)]) check:cfg_clk:csr_req check:cfg_clk:csr_we \
+  check:cfg_clk:csr_wdata[0] check:cfg_clk:csr_wdata[1] $(foreach bit,0 1 2 8 9 31,output:cfg_clk:csr_rdata[$(bit)]) \
+  output:cfg_clk:csr_ack output:core_clk:cmp_valid check:core_clk:iss_valid
+
+.PHONY: views-release-comparison
+views-release-comparison: $(call as_built,$(FLOW_MODELS)) scripts/compare_model_arcs.py
+	@mkdir -p $(VIEWS_RELEASE)/base
+	for view in $(TIMING_VIEWS); do \
+	  git show $(BASE_RELEASE_COMMIT):views/$(DESIGN)_$$view.lib > $(VIEWS_RELEASE)/base/$(DESIGN)_$$view.lib || exit 1; \
+	done
+	$(PYTHON) scripts/compare_model_arcs.py --labels 1.1 1.2 --slew 20 $(addprefix --arc ,$(RELEASE_ARCS)) \
+	  $(VIEWS_RELEASE)/base $(VIEWS) > $(VIEWS_RELEASE)/comparison.txt
+	cat $(VIEWS_RELEASE)/comparison.txt
