@@ -257,3 +257,65 @@ the same.
      - Fixed. The headers carry the commit's date. Two builds of the release
        commit from empty build folders gave the same GDS (SHA-256
        1efb9de2347bd8b6...), which the release record gives.
+
+Release 1.2 review
+------------------
+
+Release 1.2 adds the revision register as a metal-only change on the release
+1.1 layout. The cases below were raised by the change request and by reading
+the change. Figures are those of runs revision-register-1 and signoff-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Case
+     - Check
+     - Outcome
+   * - The decode must use all eight address bits, so that aliases of 0x04
+       (0x05, 0x14, 0x44, 0x84) still read 0, and a write to 0x04 must
+       change nothing.
+     - The patched testbench reads every address one bit away from 0x04 and
+       writes 0x04 in ``enables``. It fails on a decode of three address
+       bits, on the release 1.1 RTL, and on 42 hand mutants of the new lines.
+       Sign-off's ``rtl`` and ``equiv`` prove the changed netlist against the
+       patched RTL and its netlist.
+     - Met. Every alias reads 0, and 0x04 reads 0x0102 after writes of
+       0xFFFFFFFC and 0.
+   * - The new gates take ``csr_addr`` to bits 1 and 8 of the read data by a
+       shorter path than the base's decode, so the port input's hold at FF
+       could fall below its margin.
+     - ``make report_change_paths``, in the func mode at FF with sign-off's
+       parasitics and the input delay at 0.
+     - Met. Hold of ``csr_addr[3]`` into ``csr_rdata[8]`` is +19.4 ps and into
+       ``csr_rdata[1]`` +21.3 ps (+53.6 and +32.3 ps before). The models
+       carry the larger hold requirement to the level above.
+   * - The floorplan check took every spare that is not tied as a fault, so
+       it would fail on the changed layout, or pass only with the spare items
+       turned off.
+     - ``make check_floorplan_change``, which reads the list of the spares
+       that the change takes and judges the changed layout against it.
+     - Fixed. The eight listed spares are in use and the 556 others tied.
+       The check failed on a list without ``spare_x3y0_inv_2``, naming it.
+   * - The trial of release 1.1 said that the router moved wires of
+       neighbouring nets, which would change more masks than the change
+       needs.
+     - ``make metal-eco-compare``, net by net on the DEFs and layer by layer
+       on the GDS files, and the extracted capacitance of the nets outside
+       the change.
+     - Not a fault. Only the 17 nets that the stage routed again changed
+       their wires. Slack moved on untouched paths because 355 nets beside
+       the new wires changed their coupling capacitance, by up to 23%. The
+       change needs masks for M2 to M6 and V1 to V5.
+   * - A high-fanout net among the new gates' inputs would be routed again in
+       full for one new load.
+     - The gates' inputs, read from the base netlist before the script.
+     - Avoided. The access term is taken from the next acknowledge and the
+       counter idle term, not from the 18-pin cfg reset net, so only local
+       nets with two or three pins were routed again.
+   * - The base of the change must be the released layout, although the GDS
+       headers carry the date of the commit that streams them.
+     - ``make check_base`` against the whole digests in the release 1.1
+       record, with the base streamed at the date of the release 1.1 commit.
+     - Met. Netlist, SPEF and GDS equal those of release 1.1. The check
+       failed on a GDS streamed with another date.

@@ -160,10 +160,43 @@ The change is made in these steps:
    sign-off runs under ``albite_eu-eco``; they are committed with the
    change, and the runs after it are compared with them.
 
-A change that alters the function also needs its RTL patch in ``eco/``, the
-netlist synthesized from the patched RTL as the reference of the equivalence
-checks, and a testbench run of the new function. That part is not scripted
-yet, because no functional fix has been made.
+Changes of function
+-------------------
+
+A change of function keeps the frozen RTL, testbench and layout scripts as
+they are, so that the build still makes the base from them. Its RTL change
+and its testbench, model or case change are patches ``eco/NAME.*.patch``
+against the committed files, and the build makes the rest:
+
+1. ``make patched METAL_ECO=NAME`` copies the RTL, the testbench and the
+   model to ``build/albite_eu/patched/NAME``, applies the patches, writes the
+   cases again with the copy's model, and writes a ``design.json`` that names
+   the copy (the testbench reads its cases from the copy through the
+   ``CASE_DIR`` define).
+2. ``make patched-synth`` synthesizes the copy with the block's script. Its
+   netlist is the reference of the change: sign-off's ``equiv`` proves the
+   changed layout against it and ``rtl`` against the patched RTL, and
+   ``make metal-eco-equivalence`` runs the project's own proof of the changed
+   netlist against the patched RTL.
+3. The change's gates are written down before its script, with the nets that
+   they cut and load and the island that serves them. The script checks each
+   base net that it uses against its driver, so that it stops on any other
+   base than the one it was written for.
+4. ``eco/NAME.spares`` lists the spares that the change takes, by name. The
+   stage writes the spares that it took, with kind, island and distance, to
+   ``taken_spares.txt``, and ``make check_floorplan_change`` holds the
+   changed layout to the list: every listed spare is in use and every other
+   one still tied.
+5. The change has its own sign-off configuration,
+   ``signoff/albite_eu_NAME.toml``, with the block's limits, ``[frozen]`` on
+   the final layout, its goals and the patched copy's ``design.json`` and
+   reference netlist. ``make metal-eco-signoff`` runs it, with ``RECORD=1``
+   the first time, and ``make metal-eco-compare`` lists the nets whose pins or
+   wires changed and the GDS layers whose shapes did.
+
+Inputs of the new logic are best taken from local nets with few pins, because
+every net whose pins change is routed again in full. A high-fanout net, such
+as a reset, would have all its wires redrawn for one new load.
 
 Trial
 -----
@@ -175,4 +208,13 @@ router violation, and the register's setup slack at SS fell from +627.2 to
 +578.6 ps. The whole sign-off of the result passed every check but
 ``record``, which had no figures of a metal-only change to compare with yet,
 and ``frozen`` found no change in the base layers, the clock tree, the pins
-or the outline. The run record is ``runs/eco-trial-1.rst``.
+or the outline. The comparison made for release 1.2 found the wires of
+the four rerouted nets changed and no others (run eco-trial-1).
+
+Release 1.2
+-----------
+
+The revision register is the first change of function made this way. It
+takes the two NOR2, the two NAND2, the AOI22, the OAI22 and both inverters
+of island ``spare_x3y0``, next to the read-data registers of the register
+port, and routes 17 nets again (run revision-register-1).

@@ -108,6 +108,24 @@ name in this folder.
      - 0
      - 0
      - 6,080
+   * - `revision-register-1 <revision-register-1.rst>`_
+     - a18cac0
+     - metal-only change of function, own checks, early sign-off subset
+     - +81.5
+     - 0
+     - +7.6
+     - 0
+     - not run
+     - 6,080
+   * - `signoff-5 <signoff-5.rst>`_
+     - ccadfa7
+     - whole sign-off of the change with --record, PASS
+     - +81.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,080
 
 WNS, TNS and hold of the routed runs are sign-off's, at its worst mode and
 corner. Area is the standard-cell area without taps, filler and decap; the

@@ -51,8 +51,12 @@ nets again::
 The setup of the register fell by 48.6 ps: the NOR2 that drives it now
 drives the wire to the island, 19.7 ps more, and the two inverters add 29.5
 ps. The worst setup in the flow's own report moved from +71.8 to +71.4 ps on
-a path the change does not touch, because the router also moved wires of
-neighbouring nets; sign-off's worst slacks stayed the same.
+a path the change does not touch (``counter_select[0]`` to ``snapshot[26]``);
+sign-off's worst slacks stayed the same. The cause given here at first, that
+the router also moved wires of neighbouring nets, does not hold: a comparison
+of the two DEFs made for release 1.2 (run revision-register-1) found the wires
+of no other net changed than the four routed again. The new wires add coupling
+capacitance to the nets beside them, whose wires stay as they were.
 
 Sign-off
 --------
