@@ -187,7 +187,7 @@ test-lane test-lanes4: | build/tests
 # checks
 final: gds routed_picture
 
-signoff: final check_base metal-eco views
+signoff: final check_base metal-eco patched-synth views
 	signoff run signoff/$(SIGNOFF_CONFIG).toml --release -j $(THREADS) > build/signoff.log 2>&1; status=$$?; \
 	  tail -n 40 build/signoff.log; $(MAKE) --no-print-directory checks; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 

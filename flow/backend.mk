@@ -58,7 +58,7 @@ $(STAMPS)/finish: $(BUILD)/eco/$(DESIGN).odb FORCE
 $(BUILD)/final/$(DESIGN).odb: $(STAMPS)/finish
 	$(call layout,finish,$(REPORT_MODE))
 
-$(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
+$(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).odb
 
 # The GDS is merged by KLayout from the final DEF and the cell libraries. Its
 # headers carry the date of the commit that it is built from, so that two
@@ -106,7 +106,7 @@ $(ECO_DIR)/$(DESIGN).odb: $(STAMPS)/metal_eco_$(METAL_ECO)
 	$(call layout,metal_eco,$(REPORT_MODE) METAL_ECO=$(METAL_ECO))
 	mv $(BUILD)/metal_eco/log $(ECO_DIR)/log
 
-$(ECO_DIR)/$(DESIGN).def $(ECO_DIR)/$(DESIGN).v: $(ECO_DIR)/$(DESIGN).odb
+$(ECO_DIR)/$(DESIGN).def $(ECO_DIR)/$(DESIGN).v $(ECO_DIR)/$(DESIGN).spef: $(ECO_DIR)/$(DESIGN).odb
 
 $(STAMPS)/metal_eco_$(METAL_ECO)_gds: $(ECO_DIR)/$(DESIGN).odb FORCE
 	$(call stamp,$(ECO_DIR)/$(DESIGN).def $(ECO_DIR)/stream.args flow/lib/stream_gds.py,date $(GDS_DATE))
