@@ -151,3 +151,13 @@ metal-eco-compare: $(call as_built,$(BUILD)/final/$(DESIGN).def $(BUILD)/final/$
 	$(PYTHON) scripts/compare_parasitics.py $(BUILD)/final/$(DESIGN).spef $(ECO_DIR)/$(DESIGN).spef \
 	  --skip $(ECO_DIR)/touched_nets.txt > $(ECO_DIR)/compare_parasitics.txt; status=$$?; \
 	  cat $(ECO_DIR)/compare_parasitics.txt; exit $$status
+
+# The committed picture of the metal that the release's change redraws, in
+# red over the routing of M2 to M6 around it. The window holds every shape
+# that the revision register changed.
+CHANGE_WINDOW := 56 0.5 74 14
+
+.PHONY: change-picture
+change-picture: $(call as_built,$(BUILD)/final/$(DESIGN).gds $(ECO_DIR)/$(DESIGN).gds) scripts/change_picture.py
+	$(PYTHON) scripts/change_picture.py $(BUILD)/final/$(DESIGN).gds $(ECO_DIR)/$(DESIGN).gds doc/$(METAL_ECO).png \
+	  --window $(CHANGE_WINDOW)

@@ -106,9 +106,11 @@ and the two GDS files layer by layer::
    wires; 0 cells added, removed, resized or moved; 10 of 45 GDS layers differ:
    M2, V1, V2, M3, V3, M4, V4, M5, V5, M6
 
-The wires of exactly the 17 nets that the stage routed again changed, the
-eight new nets, the eight base nets that gained or lost a pin, and the tie
-net of the island. No other net's wires moved. Of the base nets, ``_10513_``
+The wires of exactly the 17 nets that the stage routed again changed: the
+eight new nets ``eco_revision_*``, the eight base nets that gained or lost a
+pin (``_10507_``, ``_10513_``, ``_10518_``, ``_10528_``, ``_10542_``,
+``_34238_``, ``net3844``, ``net3845``), and the tie net
+``spare_x3y0_tie_low``. No other net's wires moved. Of the base nets, ``_10513_``
 and ``_10518_`` kept every old element and gained a branch, and the others
 were drawn again around their new pins. Every changed shape lies in the
 window (58.7, 2.6) to (71.8, 12.1) um. The revision therefore orders new
