@@ -40,7 +40,10 @@ The own checks passed on the same layout: the base's digests, clock tree
 (``core_clk`` at SS 209.5 to 246.4 ps, skew 36.9 ps, as at release 1.1),
 SLVT share (4,993 cells, 12.40%), floorplan, the spares against the change's
 list (8 of 8 taken, 556 free), scan shift through the 16 chains, the
-four-state reset of the patched RTL and the views.
+four-state reset of the patched RTL, the views, and DRC of the 201 windows
+that the run's draw left out (252 of 252 checked, 73,960 markers, all in the
+15 stock rules but 108 latch-up markers in 53 clipped windows, which are not
+judged; release 1.1 gave 73,952).
 
 Before and after
 ----------------
