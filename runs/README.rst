@@ -126,6 +126,15 @@ name in this folder.
      - 0
      - 0
      - 6,080
+   * - `release-1.2 <release-1.2.rst>`_
+     - a3cec9e
+     - clean checkout to whole sign-off of the change with --release, PASS
+     - +81.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,080
 
 WNS, TNS and hold of the routed runs are sign-off's, at its worst mode and
 corner. Area is the standard-cell area without taps, filler and decap; the
