@@ -6,10 +6,11 @@ STAMPS := $(BUILD)/stamps
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
 
-# Release 1.2 is the release 1.1 layout after this metal-only change, named
-# after its files in eco/. The checks, views and sign-off follow the changed
-# layout, and METAL_ECO=NAME builds another change on the same base.
-RELEASE_CHANGE := revision_register
+# A release made as a metal-only change on the layout of the one before
+# names the change after its files in eco/, and the checks, views and
+# sign-off then follow the changed layout. Release 1.3 is a layout of its
+# own, so none is named. METAL_ECO=NAME builds a change on the final layout.
+RELEASE_CHANGE :=
 METAL_ECO ?= $(RELEASE_CHANGE)
 JUDGED_DIR := $(if $(RELEASE_CHANGE),$(BUILD)/metal_eco/$(RELEASE_CHANGE),$(BUILD)/final)
 SIGNOFF_CONFIG := $(DESIGN)$(if $(RELEASE_CHANGE),_$(RELEASE_CHANGE))
@@ -55,9 +56,9 @@ LAYOUT_SCRIPTS := flow/lib/load.tcl $(BLOCK_DIR)/setup.tcl $(FUNC_SDC)
 LAYOUT_SETTINGS := $(TOOL_VERSIONS) threads $(THREADS) $(LAYOUT_MODE)
 
 .DELETE_ON_ERROR:
-CI_STEPS := ci-function ci-change ci-flow ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-function ci-cases $(if $(RELEASE_CHANGE),ci-change) ci-flow ci-equivalence ci-early ci-floorplan
 
-.PHONY: all synth outline floorplan grid place report check equivalence ci $(CI_STEPS) test-lane test-lanes4 final signoff clean FORCE
+.PHONY: all synth outline floorplan grid place report check equivalence ci $(CI_STEPS) ci-change test-lane test-lanes4 final signoff clean FORCE
 
 all: report final views
 
@@ -148,6 +149,14 @@ ci-function:
 ci-change: patched
 	signoff run signoff/$(SIGNOFF_CONFIG).toml --only design,bench,coverage,mutants -j $(THREADS) --out build/ci/change
 
+# the model writes the cases again, and they must equal the committed ones
+ci-cases:
+	rm -rf build/ci/cases && mkdir -p build/ci/cases
+	$(PYTHON) model/gen_cases.py --out build/ci/cases > build/ci/cases.log 2>&1 || { cat build/ci/cases.log; exit 1; }
+	@written=$$(ls build/ci/cases); test -n "$$written" || { echo "the model wrote no cases"; exit 1; }; \
+	  for case in $$written; do cmp build/ci/cases/$$case tests/cases/$$case || exit 1; done; \
+	  echo "$$(echo $$written | wc -w) cases equal the committed ones"
+
 ci-flow: check
 
 ci-equivalence: equivalence
@@ -182,12 +191,11 @@ build/tests:
 
 test-lane test-lanes4: | build/tests
 
-# The base layout, held to the release 1.1 record, then the change on it and
-# sign-off of the changed layout with the release bars and the project's own
-# checks
+# The layout, a release's change on it where one is named, and sign-off of
+# the judged layout with the release bars and the project's own checks
 final: gds routed_picture
 
-signoff: final check_base metal-eco patched-synth views
+signoff: final $(if $(RELEASE_CHANGE),check_base metal-eco patched-synth) views
 	signoff run signoff/$(SIGNOFF_CONFIG).toml --release -j $(THREADS) > build/signoff.log 2>&1; status=$$?; \
 	  tail -n 40 build/signoff.log; $(MAKE) --no-print-directory checks; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
@@ -195,6 +203,6 @@ clean:
 	rm -rf $(BUILD)
 
 # clock tree, routing and finishing, and the project's own checks
-include $(wildcard flow/backend.mk flow/change.mk flow/checks.mk flow/views.mk flow/reports.mk)
+include $(wildcard flow/backend.mk flow/change.mk flow/checks.mk flow/views.mk flow/reports.mk flow/tests.mk)
 
 FORCE:

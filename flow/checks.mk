@@ -14,7 +14,7 @@ $(foreach tool,layout_check cell_models compiled_bench compiled_run four_state_s
 
 .PHONY: checks check_clock_tree check_vt_share check_floorplan check_floorplan_change check_scan_shift check_reset_x check_views check_drc_windows
 
-checks: check_base check_clock_tree check_vt_share check_floorplan $(if $(RELEASE_CHANGE),check_floorplan_change) check_scan_shift \
+checks: $(if $(RELEASE_CHANGE),check_base) check_clock_tree check_vt_share check_floorplan $(if $(RELEASE_CHANGE),check_floorplan_change) check_scan_shift \
   check_reset_x check_views check_drc_windows
 
 # insertion delay and skew over every sink at each corner

@@ -26,6 +26,11 @@ SKIP_ENABLE = 0x1
 PACK_ENABLE = 0x2
 CTRL_RESET = SKIP_ENABLE | PACK_ENABLE
 
+# release read from REVISION
+MAJOR_REVISION = 1
+MINOR_REVISION = 2
+REVISION_VALUE = MAJOR_REVISION << 8 | MINOR_REVISION
+
 
 class Instruction:
     def __init__(self, opcode, wave, dst, src0, src1, src2, mask, tag=0, reserved=0):

@@ -7,8 +7,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import fp16
-from albite_eu import (BANKS, CTRL_RESET, FMA, IADD, MAX, MIN, QUADS, REGISTERS, WAVES, Counters, Instruction,
-                       RegisterFile, conflict_free, live_quads, row_of_lanes)
+from albite_eu import (BANKS, CTRL_RESET, FMA, IADD, MAX, MIN, QUADS, REGISTERS, REVISION_VALUE, WAVES, Counters,
+                       Instruction, RegisterFile, conflict_free, live_quads, row_of_lanes)
 
 END = 0x00
 ISSUE = 0x01
@@ -56,6 +56,7 @@ CTRL = 0x00
 BEATS_ISSUED = 0x01
 BEATS_SKIPPED = 0x02
 BEATS_STALLED = 0x03
+REVISION = 0x04
 
 MAXIMUM_RECORDS = 16384
 MAXIMUM_INSTRUCTIONS = 8192
@@ -167,6 +168,9 @@ class Stream:
         elif address == BEATS_STALLED:
             flags &= ~EXACT
             expected = {8: 0, 4: 0}
+        elif address == REVISION:
+            expected = {8: REVISION_VALUE, 4: REVISION_VALUE}
+            flags |= EXACT
         else:
             flags |= EXACT
         if address in (BEATS_ISSUED, BEATS_SKIPPED) and not self.counters_exact:
@@ -820,6 +824,7 @@ def make_core_reset():
     generator = stream.random
     waves = list(range(WAVES))
     registers = list(range(16))
+    stream.csr_read(REVISION)
     stream.fill_missing(waves, registers)
     stream.barrier()
     stream.probes(2)
@@ -830,12 +835,15 @@ def make_core_reset():
     for index, (assert_phase, release_phase) in enumerate(phases):
         stream.config(issue_gap=10, fill_gap=20, readout_gap=20, ready_low=30, ready_mode=READY_RANDOM)
         random_traffic(stream, 60, waves, registers)
+        stream.csr_read(REVISION)
         if index == 1:
             # a counter read that is held across the core reset
             stream.csr_read(BEATS_ISSUED, IN_CORE_RESET)
+            stream.csr_read(REVISION)
         if index == 2:
             stream.csr_write(CTRL, 0x2, DURING_CORE_RESET)
             stream.csr_read(CTRL, DURING_CORE_RESET)
+            stream.csr_read(REVISION, DURING_CORE_RESET)
             stream.csr_read(BEATS_SKIPPED, IN_CORE_RESET)
         # the register-port accesses above need the core held in reset for a while
         hold = 150 if index == 2 else generator.randrange(20, 40) if index == 1 else generator.randrange(6, 40)
@@ -861,6 +869,7 @@ def make_core_reset():
             w, r, q = generator.choice(undefined)
             stream.fill(w, r, q, row_of_lanes([random_half(generator) for lane in range(4)]))
         stream.csr_read(CTRL)
+        stream.csr_read(REVISION)
 
         # rows without a write in flight keep their contents, and the rest are filled again
         stream.barrier()
@@ -872,12 +881,24 @@ def make_core_reset():
         stream.counter_check()
 
     stream.test_mode_reset(hold=6)
+    stream.csr_read(REVISION)
     stream.config(issue_gap=10, fill_gap=20, readout_gap=20)
     random_traffic(stream, 60, waves, registers)
     stream.config()
     stream.counter_check()
     stream.read_all_defined(waves, registers)
     stream.barrier()
+
+    # a reset in a steady stream of one-beat instructions, when the write-back stages and every
+    # collector entry hold a last beat, none of which may complete after the reset
+    for index in range(48):
+        stream.issue(Instruction(FMA, index % WAVES, [6, 7, 14, 15][index // WAVES % 4], 0, 2, 4, 0x0000000F))
+    stream.core_reset(delay=4, assert_phase=64, hold=10, release_phase=192)
+    stream.csr_read(REVISION)
+    stream.barrier()
+    stream.fill_missing(waves, registers)
+    stream.barrier()
+    stream.counter_check()
     return stream
 
 
@@ -886,6 +907,7 @@ def make_cfg_reset():
     generator = stream.random
     waves = list(range(WAVES))
     registers = list(range(16))
+    stream.csr_read(REVISION)
     stream.fill_missing(waves, registers)
     stream.barrier()
     stream.probes(2)
@@ -908,6 +930,7 @@ def make_cfg_reset():
         random_traffic(stream, 90, waves, registers)
         # an access in the first cycle after the reset
         stream.csr_read(CTRL, need_issued=0)
+        stream.csr_read(REVISION, need_issued=0)
         stream.csr_read(0x40, need_issued=0)
         stream.barrier()
         stream.csr_read(CTRL)
@@ -920,6 +943,7 @@ def make_cfg_reset():
     stream.csr_read(CTRL)
     stream.test_mode_reset(hold=12, core=False, register_port=True)
     stream.csr_read(CTRL, need_issued=0)
+    stream.csr_read(REVISION, need_issued=0)
     stream.config(issue_gap=5, fill_gap=20, readout_gap=20)
     random_traffic(stream, 60, waves, registers)
     stream.config()
@@ -963,6 +987,10 @@ def make_enables():
     stream.csr_read(BEATS_SKIPPED)
     stream.csr_read(BEATS_STALLED)
     stream.csr_read(CTRL)
+    for address in (BEATS_ISSUED, BEATS_SKIPPED, BEATS_STALLED, CTRL):
+        stream.csr_read(REVISION)
+        stream.csr_read(address)
+    stream.csr_read(REVISION)
 
     # unmapped addresses and read-only registers ignore writes
     stream.csr_write(0x07, 0xFFFFFFFF)
@@ -973,6 +1001,15 @@ def make_enables():
     stream.csr_read(0xFF)
     stream.csr_write(CTRL, 0xFFFFFFFF)
     stream.csr_read(CTRL)
+
+    # the whole address is decoded, so every address one bit away from REVISION reads as before
+    stream.csr_write(REVISION, 0xFFFFFFFC)
+    stream.csr_read(REVISION)
+    stream.csr_read(CTRL)
+    stream.csr_write(REVISION, 0x00000000)
+    stream.csr_read(REVISION)
+    for bit in range(8):
+        stream.csr_read(REVISION ^ 1 << bit)
     stream.barrier()
     stream.read_all_defined(waves, registers)
     stream.barrier()
@@ -997,9 +1034,13 @@ def make_random(seed):
                       readout_gap=generator.choice([0, 20, 60]), ready_low=generator.choice([0, 30, 70]),
                       ready_mode=generator.choice([READY_RANDOM, READY_RANDOM, READY_HIGH, READY_STRETCHES]),
                       csr_gap=generator.choice([0, 50]))
-        random_traffic(stream, 250, waves, registers)
+        for part in range(25):
+            random_traffic(stream, 10, waves, registers)
+            stream.csr_read(REVISION)
         stream.csr_read(BEATS_ISSUED)
+        stream.csr_read(REVISION)
         stream.csr_read(generator.choice([CTRL, BEATS_SKIPPED, BEATS_STALLED, 0x10]))
+        stream.csr_read(REVISION)
     stream.config()
     stream.counter_check()
     stream.read_all_defined(waves, registers)

@@ -53,6 +53,7 @@ module albite_eu_tb;
   localparam logic [7:0] ADDRESS_ISSUED = 8'h01;
   localparam logic [7:0] ADDRESS_SKIPPED = 8'h02;
   localparam logic [7:0] ADDRESS_STALLED = 8'h03;
+  localparam logic [7:0] ADDRESS_REVISION = 8'h04;
 
   localparam int RECORDS = 16384;
   localparam int INSTRUCTIONS = 8192;
@@ -436,6 +437,10 @@ module albite_eu_tb;
   int outstanding_at_start = 0;
   int identity_checks = 0;
   int drops_at_start = 0;
+  int fills_at_start = 0;
+  int revision_reads = 0;
+  int revision_reads_in_traffic = 0;
+  int revision_reads_in_core_reset = 0;
 
   int fill_rate_start_edge = 0;
   int fill_rate_start_count = 0;
@@ -1339,6 +1344,9 @@ module albite_eu_tb;
       progress_edge = core_edge;
       if (kind_of(index) == KIND_CSR_READ) begin
         csr_check_read(index);
+        if (address == ADDRESS_REVISION) begin
+          count_revision_read();
+        end
       end else if (address == ADDRESS_CTRL) begin
         ctrl_value = word_a_of(index)[1:0];
       end
@@ -1364,6 +1372,7 @@ module albite_eu_tb;
       seek_csr();
       if (cursor_csr < csr_limit && csr_ready_now(cursor_csr) && !roll(csr_gap) && (csr_req !== 1'b1 || roll(50))) begin
         instruction_count_at_start = issued_count;
+        fills_at_start = fills_accepted;
         outstanding_at_start = issued_count - retired_count;
         csr_start(cursor_csr);
       end else begin
@@ -1377,6 +1386,17 @@ module albite_eu_tb;
     end
     if (!csr_busy) begin
       csr_waited = 0;
+    end
+  endtask
+
+  // reads of REVISION in mid-traffic or during a core reset
+  task automatic count_revision_read();
+    revision_reads++;
+    if (issued_count != retired_count && pending_readout.size() != 0 && (fill_busy || fills_accepted != fills_at_start)) begin
+      revision_reads_in_traffic++;
+    end
+    if (core_in_reset || core_rst_n === 1'b0) begin
+      revision_reads_in_core_reset++;
     end
   endtask
 
@@ -1397,6 +1417,8 @@ module albite_eu_tb;
              completed_count, retired_count - completed_count, fills_accepted, readouts_returned, csr_transfers);
     $display("%0d core resets, %0d register-port resets, %0d counter identity checks, %0d isolated instructions timed",
              core_resets, cfg_resets, identity_checks, isolated_measured);
+    $display("%0d reads of REVISION, %0d with instructions, read-outs and a fill in flight, %0d during a core reset",
+             revision_reads, revision_reads_in_traffic, revision_reads_in_core_reset);
     $display("longest read-out wait with rdo_ready high %0d cycles, longest fill_ready low %0d cycles",
              readout_wait_max, fill_ready_low_max);
     if (error_count == 0 && control_cursor < record_count && kind_of(control_cursor) != KIND_END) begin

@@ -1,111 +1,0 @@
-include = "signoff/albite_eu.common.toml"
-design = "build/albite_eu/patched/revision_register/design.json"
-
-# Release 1.2: the revision register, made in metal on spare cells of the
-# release 1.1 layout. The RTL and the testbench are the committed ones with
-# the change's patches, and the synthesized netlist of that copy is the
-# reference of the equivalence checks.
-[vars]
-layout = "build/albite_eu/metal_eco/revision_register"
-
-[files]
-synth = "build/albite_eu/patched/revision_register/synth/albite_eu.v"
-def = "$layout/albite_eu.def"
-gds = "$layout/albite_eu.gds"
-
-[frozen]
-start = "build/albite_eu/final/albite_eu.def"
-keep = ["base_layers", "clock_tree", "pins", "outline"]
-reason = "the base layers of release 1.1 are in the shader core's tape-out database, so the change may alter only metal and via layers, on spare cells placed there"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# hand-off views, copied from the build by make views-commit
-[[rebuilt]]
-committed = "views/albite_eu.lef"
-built = "build/albite_eu/views/albite_eu.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/albite_eu/views/*.lib"
-
-[[rebuilt]]
-committed = "views/albite_eu.scan"
-built = "build/albite_eu/views/albite_eu.scan"
-
-
-[[fault]]
-name = "slow_clock_leaf"
-build = "tclsh tests/faults/slow_clock_leaf.tcl build/albite_eu/metal_eco/revision_register/albite_eu.def"
-command = "make check_clock_tree AS_BUILT=1 THREADS=1"
-says = "CHECK clock_tree FAIL"
-needs = ["build/albite_eu/metal_eco/revision_register/albite_eu.def", "build/albite_eu/metal_eco/revision_register/albite_eu.spef"]
-
-[[fault]]
-name = "slvt_swap"
-build = "tclsh tests/faults/slvt_swap.tcl build/albite_eu/metal_eco/revision_register/albite_eu.def"
-command = "make check_vt_share AS_BUILT=1 THREADS=1"
-says = "CHECK vt_share FAIL SLVT"
-needs = ["build/albite_eu/metal_eco/revision_register/albite_eu.def"]
-
-[[fault]]
-name = "pin_on_far_edge"
-build = "tclsh tests/faults/move_pin.tcl build/albite_eu/detail_place/albite_eu.def cmp_valid"
-command = "make check_floorplan AS_BUILT=1 THREADS=1"
-says = "pin_edges: 348 of 349 pins on their planned edges"
-needs = ["build/albite_eu/floorplan/albite_eu.def", "build/albite_eu/detail_place/albite_eu.def"]
-
-[[fault]]
-name = "scan_link_cut"
-build = "tclsh tests/faults/cut_scan_pin.tcl build/albite_eu/metal_eco/revision_register/albite_eu.v SI"
-command = "make check_scan_shift AS_BUILT=1 THREADS=1"
-says = "SI is not reached"
-needs = ["build/albite_eu/metal_eco/revision_register/albite_eu.v", "build/albite_eu/scan/chains.txt"]
-
-[[fault]]
-name = "scan_enable_cut"
-build = "tclsh tests/faults/cut_scan_pin.tcl build/albite_eu/metal_eco/revision_register/albite_eu.v SE"
-command = "make check_scan_shift AS_BUILT=1 THREADS=1"
-says = "CHECK scan_shift FAIL 1 of 16 chains"
-needs = ["build/albite_eu/metal_eco/revision_register/albite_eu.v", "build/albite_eu/scan/chains.txt"]
-
-[[fault]]
-name = "control_without_reset"
-patch = "tests/faults/control_without_reset.patch"
-command = "make check_reset_x THREADS=1"
-says = "CHECK reset_xcheck FAIL"
-
-[[fault]]
-name = "lef_pin_dropped"
-build = "tclsh tests/faults/drop_lef_pin.tcl build/albite_eu/views/albite_eu.lef cmp_valid"
-command = "make check_views AS_BUILT=1 THREADS=1"
-says = "lef: port cmp_valid has no pin"
-needs = [
-  "build/albite_eu/views/albite_eu.lef", "build/albite_eu/views/albite_eu.v",
-  "build/albite_eu/views/albite_eu_SS.lib", "build/albite_eu/views/albite_eu_FF.lib",
-  "build/albite_eu/views/albite_eu_shift_SS.lib", "build/albite_eu/views/albite_eu_shift_FF.lib",
-  "build/views/albite_eu_SS_read.sdc", "build/views/albite_eu_FF_read.sdc",
-  "build/views/albite_eu_shift_SS_read.sdc", "build/views/albite_eu_shift_FF_read.sdc"
-]
-
-# The DRC window check takes half an hour over the die, so its fault runs
-# only at a release, on the corner window where the narrow wire is drawn. The
-# copy of the project holds no finished sign-off run, so the stock rules come
-# from the committed list.
-[[fault]]
-name = "narrow_m3_wire"
-build = "python3 tests/faults/narrow_wire.py build/albite_eu/metal_eco/revision_register/albite_eu.gds build/albite_eu/metal_eco/revision_register/albite_eu.gds"
-command = "make check_drc_windows AS_BUILT=1 DRC_WINDOWS=c00r00 DRC_FOLDERS= DRC_STOCK=tests/cases/drc_stock_rules.txt DRC_JOBS=1"
-says = "CHECK drc_windows FAIL markers beyond stock rules"
-needs = ["build/albite_eu/metal_eco/revision_register/albite_eu.gds"]
-release = true
