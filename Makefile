@@ -56,7 +56,7 @@ LAYOUT_SCRIPTS := flow/lib/load.tcl $(BLOCK_DIR)/setup.tcl $(FUNC_SDC)
 LAYOUT_SETTINGS := $(TOOL_VERSIONS) threads $(THREADS) $(LAYOUT_MODE)
 
 .DELETE_ON_ERROR:
-CI_STEPS := ci-function ci-cases $(if $(RELEASE_CHANGE),ci-change) ci-flow ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-function ci-cases test-assertions $(if $(RELEASE_CHANGE),ci-change) ci-flow ci-equivalence ci-early ci-floorplan
 
 .PHONY: all synth outline floorplan grid place report check equivalence ci $(CI_STEPS) ci-change test-lane test-lanes4 final signoff clean FORCE
 
@@ -112,7 +112,7 @@ $(BUILD)/global_place/$(DESIGN).odb: $(STAMPS)/global_place
 
 # repair and detailed placement
 $(STAMPS)/detail_place: $(BUILD)/global_place/$(DESIGN).odb FORCE
-	$(call stamp,$< $(LAYOUT_SCRIPTS) flow/lib/detail_place.tcl,$(LAYOUT_SETTINGS))
+	$(call stamp,$< $(LAYOUT_SCRIPTS) flow/lib/detail_place.tcl $(wildcard $(BLOCK_DIR)/revision_ties.tcl),$(LAYOUT_SETTINGS))
 
 $(BUILD)/detail_place/$(DESIGN).odb: $(STAMPS)/detail_place
 	$(call layout,detail_place,$(LAYOUT_MODE))
@@ -168,7 +168,7 @@ ci-floorplan: check_floorplan
 
 # the lane's unit test, and the testbench against the block at LANES = 4
 LANE_FILES := rtl/eu_lane.sv rtl/eu_lane_special.sv rtl/eu_lane_multiply.sv rtl/eu_lane_add.sv rtl/eu_lane_round.sv \
-  rtl/eu_clock_gate.sv tb/cells/ICGx2_ASAP7_75t_L.sv
+  rtl/eu_clock_gate.sv tb/cells/ICGx2_ASAP7_75t_L.sv tests/models/*.sv
 LANES4_RUNS := workload convergent directed fp_corners fill_readout enables core_reset cfg_reset
 
 test-lane:
@@ -178,7 +178,7 @@ test-lane:
 
 test-lanes4:
 	$(call compiled_program,build/tests/lanes4,bench,albite_eu_tb,-DDUT=albite_eu_lanes4 -DDUT_LANES=4 \
-	  rtl/*.sv tb/cells/*.sv tests/lanes4/albite_eu_lanes4.sv tb/albite_eu_tb.sv) \
+	  rtl/*.sv tb/cells/*.sv tests/models/*.sv tests/lanes4/albite_eu_lanes4.sv tb/albite_eu_tb.sv) \
 	  > build/tests/lanes4.build.log 2>&1 || (cat build/tests/lanes4.build.log; false)
 	@for run in $(LANES4_RUNS); do \
 	  build/tests/lanes4/bench +test=$$run +period_ns=1 > build/tests/lanes4.$$run.log 2>&1; \

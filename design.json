@@ -5,6 +5,7 @@
     "rtl/eu_reset_sync.sv",
     "rtl/eu_clock_gate.sv",
     "rtl/eu_sram.sv",
+    "rtl/eu_tie.sv",
     "rtl/eu_csr.sv",
     "rtl/eu_issue.sv",
     "rtl/eu_scoreboard.sv",

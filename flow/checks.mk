@@ -66,7 +66,7 @@ CHECK_RTL := $(if $(RELEASE_CHANGE),$(addprefix $(BUILD)/patched/$(RELEASE_CHANG
 
 check_reset_x: $(if $(RELEASE_CHANGE),$(BUILD)/patched/$(RELEASE_CHANGE)/design.json)
 	@mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(CHECK_RTL) $(sort $(wildcard tb/cells/*.sv)) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	printf '%s\n' $(CHECK_RTL) $(sort $(wildcard tb/cells/*.sv tests/models/*.sv)) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/files.f
 	$(call four_state_simulation,$(XCHECK_DIR)/files.f,xcheck_tb,$(XCHECK_DIR)/sim.log); status=$$?; \
 	  cat $(XCHECK_DIR)/sim.log; $(call passed,$(XCHECK_DIR)/sim.log)
 

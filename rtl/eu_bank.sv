@@ -44,11 +44,22 @@ module eu_bank (
   end
 
   // macro
+  // The macro is clocked only in the cycles where it reads or writes. The
+  // request register is launched a whole cycle ahead of the edge that it
+  // gates, so it serves as the gate's enable.
   logic [63:0] write_data;
   logic [63:0] macro_data;
+  logic        macro_clk;
+
+  eu_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (request_valid),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
 
   eu_sram u_sram (
-    .clk        (clk),
+    .clk        (macro_clk),
     .enable     (request_valid),
     .write      (request_write),
     .address    (request_address),
@@ -95,5 +106,15 @@ module eu_bank (
   always_ff @(posedge read_gated_clk) begin
     read_data <= macro_data;
   end
+
+  // stale read data
+  // Behind the gated clock the macro holds its last row after a cycle
+  // without a read, where the model's output would go unknown, so a use of
+  // stale data no longer shows in the results. Either use must follow a read.
+  assert property (@(posedge clk) disable iff (!rst_n) capture |-> $past(request_valid && !request_write))
+    else $error("bank read-data register loads without a read in the cycle before");
+
+  assert property (@(posedge clk) disable iff (!rst_n) (reserved_write && |result_keep) |-> $past(request_valid && !request_write))
+    else $error("merge takes old lanes without a read in the cycle before");
 
 endmodule

@@ -25,8 +25,9 @@ module eu_csr (
   localparam logic [7:0] ADDRESS_STALLED = 8'h03;
   localparam logic [7:0] ADDRESS_REVISION = 8'h04;
 
-  // major and minor revision, set in metal
-  localparam logic [31:0] REVISION = 32'h0000_0102;
+  // Major and minor revision, 0x0102. Each bit comes from a tie cell of its
+  // own, so that a later revision needs a change of metal only.
+  localparam logic [15:0] REVISION = 16'h0102;
 
   // cfg side: control register and transfer state
 
@@ -41,6 +42,13 @@ module eu_csr (
 
   logic is_counter;
   logic start;
+  logic [15:0] revision;
+
+  for (genvar i = 0; i < 16; i++) begin : g_revision
+    eu_tie #(.VALUE(REVISION[i])) u_tie (
+      .level (revision[i])
+    );
+  end
 
   assign is_counter = (csr_addr == ADDRESS_ISSUED) || (csr_addr == ADDRESS_SKIPPED) || (csr_addr == ADDRESS_STALLED);
   assign start = csr_req && !ack_pending && !counter_request;
@@ -51,7 +59,7 @@ module eu_csr (
       read_data = {30'h0, control};
     end
     if (csr_addr == ADDRESS_REVISION) begin
-      read_data = REVISION;
+      read_data = {16'h0, revision};
     end
   end
 

@@ -65,6 +65,12 @@ command = "make check_reset_x THREADS=1"
 says = "CHECK reset_xcheck FAIL"
 
 [[fault]]
+name = "stale_read_use"
+patch = "tests/faults/stale_read_use.patch"
+command = "make test-assertions THREADS=1"
+says = "bank read-data register loads without a read in the cycle before"
+
+[[fault]]
 name = "lef_pin_dropped"
 build = "tclsh tests/faults/drop_lef_pin.tcl build/albite_eu/views/albite_eu.lef cmp_valid"
 command = "make check_views AS_BUILT=1 THREADS=1"
