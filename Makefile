@@ -58,7 +58,7 @@ LAYOUT_SETTINGS := $(TOOL_VERSIONS) threads $(THREADS) $(LAYOUT_MODE)
 .DELETE_ON_ERROR:
 CI_STEPS := ci-function ci-cases test-assertions $(if $(RELEASE_CHANGE),ci-change) ci-flow ci-equivalence ci-early ci-floorplan
 
-.PHONY: all synth outline floorplan grid place report check equivalence ci $(CI_STEPS) ci-change test-lane test-lanes4 final signoff clean FORCE
+.PHONY: all synth outline pin-places floorplan grid place report check equivalence ci $(CI_STEPS) ci-change test-lane test-lanes4 final signoff clean FORCE
 
 all: report final views
 
@@ -87,10 +87,19 @@ $(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth
 outline: $(BUILD)/synth/$(DESIGN).v
 	$(size_outline)
 
+# The pins are frozen at the places that the abstract of release 1.2 gives
+# them. The table is committed, and written again only by this target.
+PIN_SOURCE_COMMIT := a3cec9e
+pin-places:
+	@mkdir -p build
+	git show $(PIN_SOURCE_COMMIT):views/$(DESIGN).lef > build/pin_source.lef
+	$(PYTHON) scripts/pin_places.py build/pin_source.lef \
+	  "the abstract of release 1.2 (views/$(DESIGN).lef at commit $(PIN_SOURCE_COMMIT))" > $(BLOCK_DIR)/pin_places.tcl
+
 # floorplan, macros, pins, scan flops and taps
 $(STAMPS)/floorplan: $(BUILD)/synth/$(DESIGN).v FORCE
 	$(call stamp,$< $(LAYOUT_SCRIPTS) flow/lib/floorplan.tcl flow/lib/scan_swap.tcl \
-	  $(addprefix $(BLOCK_DIR)/,outline.tcl macros.tcl channels.tcl pins.tcl),$(LAYOUT_SETTINGS))
+	  $(addprefix $(BLOCK_DIR)/,outline.tcl macros.tcl channels.tcl pins.tcl pin_places.tcl),$(LAYOUT_SETTINGS))
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(STAMPS)/floorplan
 	$(call layout,floorplan,$(LAYOUT_MODE))
