@@ -60,13 +60,14 @@ $(BUILD)/final/$(DESIGN).odb: $(STAMPS)/finish
 
 $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef: $(BUILD)/final/$(DESIGN).odb
 
-# The GDS is merged by KLayout from the final DEF and the cell libraries. Its
-# headers carry the date of the commit that it is built from, so that two
-# builds of one commit give the same bytes. SOURCE_DATE_EPOCH overrides it.
-# The final layout is the release 1.1 base, so its GDS keeps the date of
-# that release's commit (2026-12-20 11:32:27 UTC) and its bytes.
+# The GDS is merged by KLayout from the final DEF and the cell libraries.
+# The final layout's headers carry a fixed date, that of the commit that
+# began release 1.3 (2026-12-20 19:56:18 UTC), so that every build of it gives
+# the same bytes and a later metal-only change can hold its base to them. A
+# change's GDS carries the date of the commit that it is built from, or
+# SOURCE_DATE_EPOCH.
 GDS_DATE := $(or $(SOURCE_DATE_EPOCH),$(shell git log -1 --format=%ct HEAD 2>/dev/null))
-BASE_GDS_DATE := 1797766347
+BASE_GDS_DATE := 1797796578
 
 $(STAMPS)/gds: $(BUILD)/final/$(DESIGN).odb FORCE
 	$(call stamp,$(BUILD)/final/$(DESIGN).def $(BUILD)/finish/stream.args flow/lib/stream_gds.py,date $(BASE_GDS_DATE))

@@ -31,3 +31,24 @@ set scan_arrival_tolerance 2
 # repair after the tree
 set setup_margin 20
 set hold_margin 10
+
+# Hold repair may take the kit's largest delay cell, which holds a path as
+# long as several small buffers. Offered all four sizes, it took the
+# smallest for most fixes and placed 129 more cells.
+set hold_cells {HB4xp67_ASAP7_75t_L}
+
+# SRAM clock gates, joined to the tree once it is built
+set macro_clock_gate ICGx2_ASAP7_75t_*
+set macro_gate_clock_pin CLK
+
+# An SRAM clock pin may arrive this far ahead of the latest register (ps),
+# 18 ps inside the skew cap of 80, which leaves room for the routed wires.
+set macro_clock_lead 62
+
+# The gate and the buffer after it take about this long at SS (ps), which
+# picks the tree nets that are tried for each gate, the nearest first.
+set macro_branch_delay 58
+set macro_tap_tries 12
+
+# sizes tried for a gate's own buffer on the centre net
+set macro_tap_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}

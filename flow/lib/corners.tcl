@@ -176,3 +176,15 @@ proc report_wire_layers {net} {
   set text [lmap {layer length} $lengths { format "%s %.1f um" $layer [microns $length] }]
   puts "[$net getName]: [join $text {, }]"
 }
+
+# Hold repair may take the kit's delay cells, which synthesis and setup
+# repair leave alone.
+proc repair_hold {margin} {
+  if {[llength $::hold_cells] > 0} {
+    unset_dont_use $::hold_cells
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[llength $::hold_cells] > 0} {
+    set_dont_use $::hold_cells
+  }
+}

@@ -17,7 +17,7 @@ report_corners $build_dir/global_route before_repair
 
 repair_design
 repair_timing -setup -setup_margin $global_route_setup_margin
-repair_timing -hold -hold_margin $global_route_hold_margin
+repair_hold $global_route_hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -1,4 +1,4 @@
-set block_dir flow/$::env(DESIGN)
+set block_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "flow/$::env(DESIGN)"}]
 source $block_dir/setup.tcl
 set build_dir $::env(BUILD_DIR)
 
