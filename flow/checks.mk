@@ -12,9 +12,9 @@ passed = [ $$status -eq 0 ] && tail -n 1 $(1) | grep -q '^CHECK [a-z_]* PASS$$'
 $(foreach tool,layout_check cell_models compiled_bench compiled_run four_state_simulation,\
   $(if $(value $(tool)),,$(error tools/tools.mk has no $(tool))))
 
-.PHONY: checks check_clock_tree check_vt_share check_floorplan check_floorplan_change check_scan_shift check_reset_x check_views check_drc_windows
+.PHONY: checks check_hold_buffers check_clock_tree check_vt_share check_floorplan check_floorplan_change check_scan_shift check_reset_x check_views check_drc_windows
 
-checks: $(if $(RELEASE_CHANGE),check_base) check_clock_tree check_vt_share check_floorplan $(if $(RELEASE_CHANGE),check_floorplan_change) check_scan_shift \
+checks: $(if $(RELEASE_CHANGE),check_base) check_clock_tree check_vt_share check_hold_buffers check_floorplan $(if $(RELEASE_CHANGE),check_floorplan_change) check_scan_shift \
   check_reset_x check_views check_drc_windows
 
 # insertion delay and skew over every sink at each corner
@@ -28,6 +28,16 @@ check_vt_share: $(call as_built,$(CHECK_LAYOUT).def)
 	@mkdir -p $(CHECKS)
 	DEF=$(CHECK_LAYOUT).def $(call layout_check,scripts/check_vt_share.tcl,$(CHECKS)/vt_share.log); \
 	  status=$$?; cat $(CHECKS)/vt_share.log; $(call passed,$(CHECKS)/vt_share.log)
+
+# Release 1.3's target for the hold buffers of both modes, from sign-off's
+# session of the judged layout, below the 1,846 of release 1.0.
+HOLD_BUFFER_LIMIT ?= 1800
+
+check_hold_buffers: report_hold_buffers
+	@count=$$(awk '$$1 == "all" { print $$2; exit }' $(REPORTS)/hold_buffers.txt); \
+	  if [ -z "$$count" ]; then echo "CHECK hold_buffers FAIL no total in $(REPORTS)/hold_buffers.txt"; exit 1; fi; \
+	  if [ $$count -gt $(HOLD_BUFFER_LIMIT) ]; then echo "CHECK hold_buffers FAIL $$count hold buffers, over $(HOLD_BUFFER_LIMIT)"; exit 1; fi; \
+	  echo "CHECK hold_buffers PASS $$count hold buffers, at most $(HOLD_BUFFER_LIMIT)"
 
 # outline, macros, pins, layers and chains of the placed block against the plan
 check_floorplan: $(call as_built,$(BUILD)/detail_place/$(DESIGN).odb)

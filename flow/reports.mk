@@ -6,9 +6,9 @@ REPORT_PARASITICS ?= $(REPORT_SIGNOFF)/parasitics
 REPORT_DRC ?= $(REPORT_SIGNOFF) $(wildcard build/drc_seed*)
 REPORT_SESSIONS := func_SS func_FF shift_SS shift_FF
 
-.PHONY: reports report_hold_buffers report_worst_paths report_drc_windows $(addprefix report_worst_paths_,$(REPORT_SESSIONS))
+.PHONY: reports report_hold_buffers report_worst_paths report_drc_windows report_power $(addprefix report_worst_paths_,$(REPORT_SESSIONS))
 
-reports: report_hold_buffers report_worst_paths report_drc_windows
+reports: report_hold_buffers report_worst_paths report_drc_windows report_power
 
 # One timer session of the final layout in one mode and corner, set up as
 # sign-off sets up its own: $(1) script, $(2) mode, $(3) corner, $(4) report
@@ -42,6 +42,13 @@ report_drc_windows:
 	@mkdir -p $(REPORTS)
 	$(PYTHON) scripts/report_drc_windows.py $(REPORT_DRC) > $(REPORTS)/drc_windows.txt; status=$$?; \
 	  cat $(REPORTS)/drc_windows.txt; [ $$status -eq 0 ]
+
+# power of the workload by class of cell, and of each register bank by pin
+report_power:
+	@mkdir -p $(REPORTS)
+	$(PYTHON) scripts/report_power_classes.py $(REPORT_SIGNOFF) --limits signoff/$(DESIGN).limits.toml \
+	  --spare-prefix $(call setting,spare_prefix) > $(REPORTS)/power_classes.txt; status=$$?; \
+	  cat $(REPORTS)/power_classes.txt; [ $$status -eq 0 ]
 
 # paths through the nets that a metal-only change touched, in the func mode
 # at SS and FF, before (the final layout in the base's sign-off run) and after

@@ -6,6 +6,9 @@ set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/${desi
 set insertion_limit 350.0
 set skew_limit 80.0
 
+# the SRAM clock pins stay this far inside the skew cap, from the latest sink
+set macro_margin 10.0
+
 source flow/$design/setup.tcl
 
 proc fail {text} {
@@ -183,6 +186,12 @@ foreach clock {core_clk cfg_clk} {
       lappend details [format "$clock $corner: SRAM clock pins %.1f to %.1f ps" \
         [tcl::mathfunc::min {*}$macro_latencies] [tcl::mathfunc::max {*}$macro_latencies]]
     }
+    if {$macros > 0} {
+      set macro_earliest [tcl::mathfunc::min {*}$macro_latencies]
+      if {$macro_earliest < $maximum - ($skew_limit - $macro_margin)} {
+        lappend misses [format "SRAM clock pin %.0f ps before the latest sink at %s, %s" [expr {$maximum - $macro_earliest}] $corner $clock]
+      }
+    }
     if {$maximum > $insertion_limit} {
       lappend misses [format "insertion %.0f ps at %s, %s" $maximum $corner $clock]
     }
@@ -196,7 +205,7 @@ puts [join $details \n]
 if {$counted_sinks != $every_sink || $counted_macros != $every_macro} {
   fail "[expr {$every_sink - $counted_sinks}] register and [expr {$every_macro - $counted_macros}] SRAM clock pins on neither clock"
 }
-puts "limits: insertion $insertion_limit ps, skew $skew_limit ps"
+puts "limits: insertion $insertion_limit ps, skew $skew_limit ps, SRAM clock pins within [expr {$skew_limit - $macro_margin}] ps of the latest sink"
 
 if {[llength $misses] > 0} {
   fail [join $misses "; "]

@@ -2,6 +2,9 @@ set design albite_eu
 set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/$design/final/$design.def"}]
 set slvt_limit 35.0
 
+# release 1.3 recovers the share that release 1.2 had reached, and no more
+set slvt_target 12.40
+
 source flow/$design/setup.tcl
 
 proc fail {text} {
@@ -70,8 +73,11 @@ puts [format "%-6s %8d" all $cells]
 puts ""
 
 set slvt_share [expr {100.0 * [dict get $counts SLVT] / $cells}]
-puts "limit: SLVT at most $slvt_limit% of cells"
+puts "limit: SLVT at most $slvt_limit% of cells, and at most $slvt_target% as the release's target"
 if {$slvt_share > $slvt_limit} {
   fail [format "SLVT %.1f%% of %d cells" $slvt_share $cells]
+}
+if {$slvt_share > $slvt_target} {
+  fail [format "SLVT %.2f%% of %d cells, over the target of %.2f%%" $slvt_share $cells $slvt_target]
 }
 puts "CHECK vt_share PASS"

@@ -10,6 +10,13 @@ synth = "build/albite_eu/synth/albite_eu.v"
 def = "$layout/albite_eu.def"
 gds = "$layout/albite_eu.gds"
 
+# Release 1.3 recovers the power that the SRAM clocks took at 1.2 (58.50 mW
+# on the workload, run signoff-5). The hold-buffer and SLVT targets are own
+# checks (check_hold_buffers, check_vt_share).
+[[goal]]
+figure = "power_mw"
+max = 48.0
+
 # hand-off views, copied from the build by make views-commit
 [[rebuilt]]
 committed = "views/albite_eu.lef"
