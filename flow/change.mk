@@ -37,9 +37,9 @@ $(PATCHED)/synth/$(DESIGN).v: $(PATCHED)/design.json $(FUNC_SDC) tools/synth.tcl
 metal-eco-equivalence: $(call as_built,$(ECO_DIR)/$(DESIGN).v $(PATCHED)/synth/$(DESIGN).v)
 	$(call equivalence,$(ECO_DIR)/$(DESIGN).v,$(PATCHED)/synth,$(realpath $(BUILD))/eqcheck_$(METAL_ECO))
 
-# The base of the change must be the released layout of 1.1, byte for byte,
-# as that release's record gives it.
-BASE_RECORD := runs/release-1.1.rst
+# The base of a change must be the released layout, byte for byte, as the
+# record of the release that it starts from gives it.
+BASE_RECORD := runs/release-1.3.rst
 
 check_base: $(call as_built,$(addprefix $(BUILD)/final/$(DESIGN),.v .spef .gds))
 	@mkdir -p build/checks

@@ -6,9 +6,9 @@ REPORT_PARASITICS ?= $(REPORT_SIGNOFF)/parasitics
 REPORT_DRC ?= $(REPORT_SIGNOFF) $(wildcard build/drc_seed*)
 REPORT_SESSIONS := func_SS func_FF shift_SS shift_FF
 
-.PHONY: reports report_hold_buffers report_worst_paths report_drc_windows report_power $(addprefix report_worst_paths_,$(REPORT_SESSIONS))
+.PHONY: reports report_hold_buffers report_worst_paths report_drc_windows report_power report_macro_clocks $(addprefix report_worst_paths_,$(REPORT_SESSIONS))
 
-reports: report_hold_buffers report_worst_paths report_drc_windows report_power
+reports: report_hold_buffers report_worst_paths report_drc_windows report_power report_macro_clocks
 
 # One timer session of the final layout in one mode and corner, set up as
 # sign-off sets up its own: $(1) script, $(2) mode, $(3) corner, $(4) report
@@ -42,6 +42,12 @@ report_drc_windows:
 	@mkdir -p $(REPORTS)
 	$(PYTHON) scripts/report_drc_windows.py $(REPORT_DRC) > $(REPORTS)/drc_windows.txt; status=$$?; \
 	  cat $(REPORTS)/drc_windows.txt; [ $$status -eq 0 ]
+
+# each SRAM clock pin against the registers that launch into its macro and
+# capture its read data, in the func mode at SS and FF
+report_macro_clocks:
+	$(call report_session,report_macro_clocks,func,SS,macro_clocks_SS)
+	$(call report_session,report_macro_clocks,func,FF,macro_clocks_FF)
 
 # power of the workload by class of cell, and of each register bank by pin
 report_power:

@@ -115,14 +115,16 @@ $(VIEWS_DRIVER)/comparison.txt: $(DRIVER_MODELS) $(call as_built,$(FLOW_MODELS))
 	mv $@.new $@
 	cat $@
 
-# The models of the released layout against those of release 1.1, taken from
-# that release's commit, on the register port's arcs and two of core_clk, at
-# a 20 ps transition and a 10 fF load
-BASE_RELEASE_COMMIT := ec1cc1e
+# The models of the released layout against those of the release before,
+# taken from that release's commit, on arcs of every interface and both
+# clocks, at a 20 ps transition and a 10 fF load
+BASE_RELEASE_COMMIT := a3cec9e
 VIEWS_RELEASE := $(BUILD)/views_release
-RELEASE_ARCS := $(foreach bit,0 1 2 3 4 5 6 7,check:cfg_clk:csr_addr[$(bit)]) check:cfg_clk:csr_req check:cfg_clk:csr_we \
-  check:cfg_clk:csr_wdata[0] check:cfg_clk:csr_wdata[1] $(foreach bit,0 1 2 8 9 31,output:cfg_clk:csr_rdata[$(bit)]) \
-  output:cfg_clk:csr_ack output:core_clk:cmp_valid check:core_clk:iss_valid
+RELEASE_ARCS := check:core_clk:iss_valid check:core_clk:iss_data[0] output:core_clk:iss_ready output:core_clk:cmp_valid \
+  check:core_clk:fill_valid check:core_clk:fill_data[0] output:core_clk:fill_ready output:core_clk:rdo_valid \
+  output:core_clk:rdo_data[0] check:core_clk:rdo_ready check:core_clk:rdo_req_valid output:core_clk:rdo_req_ready \
+  check:cfg_clk:csr_addr[0] check:cfg_clk:csr_req check:cfg_clk:csr_wdata[0] output:cfg_clk:csr_rdata[0] \
+  output:cfg_clk:csr_rdata[1] output:cfg_clk:csr_ack
 
 .PHONY: views-release-comparison
 views-release-comparison: $(call as_built,$(FLOW_MODELS)) scripts/compare_model_arcs.py
@@ -130,6 +132,6 @@ views-release-comparison: $(call as_built,$(FLOW_MODELS)) scripts/compare_model_
 	for view in $(TIMING_VIEWS); do \
 	  git show $(BASE_RELEASE_COMMIT):views/$(DESIGN)_$$view.lib > $(VIEWS_RELEASE)/base/$(DESIGN)_$$view.lib || exit 1; \
 	done
-	$(PYTHON) scripts/compare_model_arcs.py --labels 1.1 1.2 --slew 20 $(addprefix --arc ,$(RELEASE_ARCS)) \
+	$(PYTHON) scripts/compare_model_arcs.py --labels 1.2 1.3 --slew 20 $(addprefix --arc ,$(RELEASE_ARCS)) \
 	  $(VIEWS_RELEASE)/base $(VIEWS) > $(VIEWS_RELEASE)/comparison.txt
 	cat $(VIEWS_RELEASE)/comparison.txt

@@ -189,7 +189,7 @@ foreach clock {core_clk cfg_clk} {
     if {$macros > 0} {
       set macro_earliest [tcl::mathfunc::min {*}$macro_latencies]
       if {$macro_earliest < $maximum - ($skew_limit - $macro_margin)} {
-        lappend misses [format "SRAM clock pin %.0f ps before the latest sink at %s, %s" [expr {$maximum - $macro_earliest}] $corner $clock]
+        lappend misses [format "SRAM clock pin %.1f ps before the latest sink at %s, %s" [expr {$maximum - $macro_earliest}] $corner $clock]
       }
     }
     if {$maximum > $insertion_limit} {

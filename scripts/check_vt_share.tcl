@@ -78,6 +78,6 @@ if {$slvt_share > $slvt_limit} {
   fail [format "SLVT %.1f%% of %d cells" $slvt_share $cells]
 }
 if {$slvt_share > $slvt_target} {
-  fail [format "SLVT %.2f%% of %d cells, over the target of %.2f%%" $slvt_share $cells $slvt_target]
+  fail [format "SLVT %.3f%% of %d cells, over the target of %.2f%%" $slvt_share $cells $slvt_target]
 }
 puts "CHECK vt_share PASS"

@@ -34,7 +34,7 @@ set hold_margin 10
 
 # Hold repair may take the kit's largest delay cell, which holds a path as
 # long as several small buffers. Offered all four sizes, it took the
-# smallest for most fixes and placed 129 more cells.
+# smallest for most fixes and placed 130 more cells.
 set hold_cells {HB4xp67_ASAP7_75t_L}
 
 # SRAM clock gates, joined to the tree once it is built
