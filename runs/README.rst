@@ -135,6 +135,33 @@ name in this folder.
      - 0
      - 0
      - 6,080
+   * - `power-recovery-1 <power-recovery-1.rst>`_
+     - 07a53bc
+     - layouts to GDS with SRAM clock plans and hold cells, flow's timer
+     - +43.3
+     - 0
+     - +8.9
+     - 0
+     - not run
+     - not kept
+   * - `signoff-6 <signoff-6.rst>`_
+     - b488b55
+     - whole sign-off of release 1.3 with --record, PASS
+     - +56.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 6,006
+   * - `eco-trial-2 <eco-trial-2.rst>`_
+     - b488b55
+     - metal-only trial on the release 1.3 layout, ``frozen`` only
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 6,006
 
 WNS, TNS and hold of the routed runs are sign-off's, at its worst mode and
 corner. Area is the standard-cell area without taps, filler and decap; the
