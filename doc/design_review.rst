@@ -319,3 +319,108 @@ the change. Figures are those of runs revision-register-1 and signoff-5.
        record, with the base streamed at the date of the release 1.1 commit.
      - Met. Netlist, SPEF and GDS equal those of release 1.1. The check
        failed on a GDS streamed with another date.
+
+Release 1.3 review
+------------------
+
+Release 1.3 is a new base layout with the function of release 1.2, made to
+recover power and area. Its plan was reviewed against the requirements and
+the release 1.2 implementation before the work began. The first four rows
+are the review's findings, after which the plan was fixed. The rows after
+them are cases of the release's own changes. Figures are those of runs
+power-recovery-1 and signoff-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 32 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The hold-buffer target was taken from an earlier SRAM clock alone,
+       although many hold buffers are not on SRAM inputs. Reaching it would
+       need the SRAM clock pins so early at SS that they take the whole 80 ps
+       skew limit with no margin. The SLVT target had nothing in the plan to
+       reach it.
+     - Serious
+     - No SRAM clock pin earlier than the latest sink less 70 ps, 10 ps
+       inside the skew limit. At most 1,800 hold buffers, functional and
+       shift, with the spare flip-flops sinks of the first tree. SLVT share
+       not above release 1.2's 12.40%.
+     - The hold-buffer report (``make report_hold_buffers``),
+       ``make check_clock_tree`` and ``make check_vt_share``
+   * - An ``ICGx2`` in place of the buffer on an SRAM clock pin drives the
+       pin's 25 fF with about 160 ps of transition at SS, beyond the flow's
+       50 ps clock slew limit.
+     - Serious
+     - The buffer is kept after the gate, and the gate's delay goes into the
+       SRAM clock arrival plan.
+     - Sign-off's ``electrical`` and ``clocks`` checks,
+       ``make check_clock_tree``
+   * - The scan description of release 1.2 was to stay. Chains are stitched
+       by location and ordered by clock leaf, so a new placement and tree
+       change the order of every chain, and that description would fail
+       sign-off's ``rebuilt`` check and give the tester wrong patterns.
+     - Serious
+     - The chain count, scan ports, clocks and modes stay. The description
+       is rebuilt, and the integration notes say that test patterns must be
+       generated again.
+     - ``make check_scan_shift``, sign-off's ``rebuilt`` check
+   * - The revision value was left to the level above. Release 1.3 reads
+       0x0102 under the locked testbench, and another value set at the
+       shader core's tape-out would change a signed-off GDS outside any
+       sign-off.
+     - Serious
+     - REVISION names the function that software sees, which release 1.3
+       does not change, so it reads as in release 1.2. Each of its sixteen
+       low bits comes from a tie cell of its own with a tie cell of the other
+       value beside it, so a later revision change needs metal and vias only.
+       That change is made on its own, with its testbench patch and its own
+       sign-off.
+     - The locked testbench's REVISION reads (``enables``, ``core_reset``,
+       ``cfg_reset``, ``random_1`` to ``random_4``), and the trial
+       metal-only change on the release 1.3 layout
+   * - Each SRAM macro's clock is gated. An enable that settles late, or
+       that leaves out a merge read, fill or read-out, drops that access. In
+       scan shift the request register holds scan data, so with the
+       functional enable alone the macro's clock would follow the scan data
+       instead of running every cycle as at release 1.2.
+     - Serious
+     - The enable is the bank's request register (``request_valid``), which
+       also drives ``ce_in`` and is launched a whole cycle ahead of the edge
+       that it gates. The test enable is ``scan_en``, as on the other clock
+       gates, so in shift the macro is clocked every cycle.
+     - The locked testbench's tests on RTL and netlists,
+       ``make check_scan_shift``, sign-off's ``clocks`` check
+   * - ``core_rst_n`` falls while a bank has an access in flight behind its
+       gate.
+     - Not a fault
+     - None needed. The reset clears ``request_valid``, which is both the
+       chip enable and the gate's enable, so the gate closes and an access
+       cut by the reset is dropped as at release 1.2.
+     - ``core_reset`` (reset at several phases, rows checked after)
+   * - Behind the gated clock the macro holds its read data after a cycle
+       without a read, where the simulation model of the ungated macro made
+       them unknown. A
+       read-data register or a merge that uses the macro's output without a
+       read in the cycle before takes stale data, and no result check shows
+       it.
+     - Serious
+     - Two simulation assertions in each bank: the read-data register loads
+       only in the cycle after a read, and a merge takes old lanes only in
+       the cycle after a read.
+     - ``tests/faults/stale_read_use.patch`` with ``make test-assertions``,
+       and the locked testbench's tests, which run with the assertions
+   * - The power held to 48.0 mW is an estimate. Each macro is taken at the
+       declared 3 mW that the specification states, on top of its Liberty
+       power, and the activity comes from a simulation without cell delays,
+       which counts no glitches.
+     - Minor
+     - None. The declared power is the specification's, and the integration
+       notes give power and IR drop as estimates with both assumptions.
+     - Sign-off's ``power`` at TT on the locked testbench's workload
+
+Checked and found sound: the request register as the gate's enable keeps
+every read, merge read, fill and read-out, a core reset behaves as at release
+1.2, and the SRAMs' measured duty puts 48.0 mW within reach.

@@ -277,8 +277,8 @@ The register port addresses 32-bit registers by word index.
      - REVISION
      - RO
      - 0x0102
-     - Bits 15:8 major and bits 7:0 minor revision, 0x0102 at release 1.2.
-       Bits 31:16 read 0. Writes are ignored.
+     - Bits 15:8 major and bits 7:0 minor revision of the function, 0x0102
+       in releases 1.2 and 1.3. Bits 31:16 read 0. Writes are ignored.
    * - others
      - none
      - RO
@@ -298,11 +298,13 @@ reset. Writes to them are ignored.
 
 A counter read returns a snapshot of the counter taken during the transfer.
 
-REVISION is a constant set in the metal layers, so that a later metal-only
-change can carry its own minor revision without new base layers. Releases 1.0
-and 1.1 read 0 at 0x04, which tells them from release 1.2 and later. The
-address is decoded in all eight bits, so aliases such as 0x05, 0x14, 0x44 and
-0x84 read 0.
+REVISION names the function that software sees, not the layout. Release 1.3
+is a new layout with the function of release 1.2 and reads the same value.
+Releases 1.0 and 1.1 read 0 at 0x04. Software can therefore tell them from 1.2
+and later, but not 1.2 from 1.3, whose function is the same. A later revision
+is set by a change of metal and vias alone, because each of the sixteen low
+bits is driven by a tie cell of its own. The address is decoded in all eight bits, so
+aliases such as 0x05, 0x14, 0x44 and 0x84 read 0.
 
 Register-port transfers
 ~~~~~~~~~~~~~~~~~~~~~~~

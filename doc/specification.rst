@@ -136,6 +136,23 @@ or a whole-row write. Because the macro has no write mask, a partly live quad
 reads its old destination row at edge 6 and merges it at the bank, and the old
 data never crosses the crossbar.
 
+Each macro is clocked only in the cycles in which it reads or writes. Its
+clock passes a clock gate of its own (``u_macro_gate`` in ``eu_bank``), whose
+enable is the valid bit of the bank request register (``request_valid``), the
+bit that also drives the macro's chip enable (``ce_in``). The request register
+is loaded at the edge before the access, so the enable settles a whole cycle
+ahead of the edge that it gates. The test enable is ``scan_en``, as on every
+other clock gate, and the macro is clocked in every shift cycle. A core reset
+clears ``request_valid``, so the gate closes while the core is in reset, and
+an access that the reset cuts is dropped.
+
+A macro that sees no edge holds its output, so after a cycle without a read
+its read data are stale rather than unknown, and a use of them would pass
+every simulation that only compares results. Two simulation assertions in
+``eu_bank`` guard the two uses of the output. The read-data register loads
+only in the cycle after a read, and a merge takes old lanes only in the cycle
+after a read.
+
 Bank slots are granted in this order:
 
 #. write-back writes and merge reads, reserved at dispatch at fixed offsets,
@@ -193,7 +210,8 @@ Units
      - One grant per bank and per crossbar slot a cycle, reservation table.
    * - ``eu_bank``
      - 8
-     - SRAM wrapper, request, read-data and write-data registers, merge.
+     - SRAM wrapper and its clock gate, request, read-data and write-data
+       registers, merge.
    * - ``eu_sram``
      - 8
      - Wrapper of the 256 x 64 macro.
@@ -212,19 +230,20 @@ Units
      - Fill queue, read-out queue and output buffer.
    * - ``eu_csr``
      - 1
-     - Register port, CTRL, REVISION (release 1.2), counters and their
+     - Register port, CTRL, REVISION and its tie cells, counters and their
        crossing.
-   * - ``eu_clock_gate``, ``eu_sync``, ``eu_reset_sync``
+   * - ``eu_clock_gate``, ``eu_sync``, ``eu_reset_sync``, ``eu_tie``
      - many
-     - Wrappers of the ICG cell, the two-flop synchronizer and the reset
-       synchronizer.
+     - Wrappers of the ICG cell, the two-flop synchronizer, the reset
+       synchronizer and the tie cells.
 
 Test
 ----
 
 The block has full scan and clock gating. Clock gates are the kit's ICG cells
 inside ``eu_clock_gate``, with the test enable on ``scan_en``. The lanes of an
-empty quad slot, idle collector entries and idle bank registers are gated.
+empty quad slot, idle collector entries, idle bank registers and the SRAM
+macros between accesses are gated.
 Every functional flip-flop is replaced by its scan twin after the floorplan,
 and the chains are stitched by location after the first global placement:
 sixteen chains, fifteen on ``core_clk`` and one on ``cfg_clk``, never mixed.
@@ -286,6 +305,10 @@ testbench edits are patches that the build applies to a copy, whose netlist is
 the reference of the changed layout. Release 1.2 adds REVISION (Albite-EU
 interface document, Registers) in this way.
 
+Release 1.3 has base layers of its own and the function of release 1.2. Its
+RTL holds the revision register and the SRAM clock gates, its testbench and
+cases are those of release 1.2, and the outline and pins are unchanged.
+
 The SRAMs stand upright in two rows of four, along the north and south core
 edges and flush with them, so that no short row is left beside a macro. Each
 row holds two mirrored pairs whose pin edges face a shared channel at least
@@ -334,15 +357,36 @@ which fills the corner and blocks M1 to M4 only. The trunk climbs from the pin
 over bank 7 on M5 to M7 to a buffer at the band's southwest corner, and runs
 from there to a buffer at the centre of the block, which drives the tree
 below it, which the tree builder makes from leaves of at most 48 sinks within
-30 um. Each SRAM clock pin gets a buffer of its own in its channel before the
-tree is built, and the tree builder balances it like a clock gate, so the
-macros arrive inside the spread of their registers. Hanging the SRAM pins on
-the finished register tree was tried first and left the eastern SRAMs about
-30 ps late, because the leaves near them are all behind clock gates. The
-tree's clock wires are estimated on M5, and the router puts the trunk's long
-east-west leg on M6 and its north-south leg on M7. Insertion delay is at most
-350 ps and skew at most 80 ps at every corner, over every sink, registers and
-SRAM clock pins alike.
+30 um. The tree's clock wires are estimated on M5, and the router puts the
+trunk's long east-west leg on M6 and its north-south leg on M7. Insertion
+delay is at most 350 ps and skew at most 80 ps at every corner, over every
+sink, registers, spare flip-flops and SRAM clock pins alike. The spare
+flip-flops are sinks of the tree from its first build.
+
+Each SRAM clock pin is driven from its bank's macro clock gate through a
+buffer of its own (BUFx6f), and gate and buffer stand in the channel beside
+the pin. The buffer stays after the gate because an ICGx2 alone would drive
+the pin's 25 fF with about 160 ps of transition at SS, beyond the flow's
+clock slew limit of 50 ps. Gate and buffer take about 58 ps at SS. The tree
+builder would balance the gate's input with the registers and so put the
+pin those 58 ps behind them, so the gates stay off the tree while it is
+built. Each gate then joins the centre buffer's net through a buffer of its
+own, sized from BUFx4 to BUFx12f so that its pin arrives as early as the
+plan allows.
+
+The SRAM clock arrival is planned against the registers that launch into
+the macro (address, write and chip enable in the request register, and
+write data) and those that capture its output (the read-data register, and
+the write-data register on a merge). The macro's Liberty asks 50 ps of hold
+on every input at every corner, so its pins should come well before the
+launching registers, while its read data leave a cycle less the clock-to-
+output of the typical-only view to the capturing registers. The skew limit
+bounds the lead. An SRAM clock pin must not arrive earlier than the latest
+sink less 70 ps at any corner, 10 ps inside the limit of 80 ps. The flow
+plans a lead of 62 ps on the latest register at SS in its estimate before
+routing, which leaves 8 ps for the routed wires, and SS binds because the
+tree's spread is widest there. The lead that is reached is given in the run
+records.
 
 Spare cells
 ~~~~~~~~~~~
@@ -355,6 +399,17 @@ every output open. The islands are fixed before global placement and kept
 from repair. The spare flip-flops are sinks of the clock tree and stay off the
 scan chains. The plan, the map and the procedure of a metal-only change are
 in the Albite-EU spare cells and metal-only changes document.
+
+Revision tie cells
+~~~~~~~~~~~~~~~~~~
+
+Each of the sixteen low bits of REVISION is driven by a tie cell of its own
+(``eu_tie``, instances ``u_csr.g_revision[i].u_tie``). The tie cells are
+placed beside the register port's read-data registers (``csr_rdata``), each
+with a tie cell of the other value next to it, so that a later revision
+changes metal and vias only and takes no spare gate. Such a change is a
+change of function of its own, with its testbench patch and its own
+sign-off.
 
 Budgets
 -------
