@@ -235,8 +235,9 @@ Revision changes
 
 From release 1.3 on, each of the sixteen low bits of REVISION is driven by a
 tie cell of its own (``u_csr.g_revision[i].u_tie``) beside the register
-port's read-data registers, with a tie cell of the other value next to it. A
-revision change moves the load of each bit that changes from its tie cell to
-the neighbour of the other value with ``connect_pin``. It changes metal and
+port's read-data registers, with a tie cell of the other value next to it
+(``revision_tie_i``, fixed and kept from repair). A revision change moves
+the load of each bit that changes from its tie cell to the neighbour of the
+other value with ``connect_pin``. It changes metal and
 vias only and takes no spare. Otherwise it is a change of function like any
 other, with its RTL and testbench patches and its own sign-off.

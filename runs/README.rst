@@ -162,6 +162,15 @@ name in this folder.
      - 0
      - not run
      - 6,006
+   * - `release-1.3 <release-1.3.rst>`_
+     - 99c2e24
+     - clean checkout to whole sign-off with --release, PASS
+     - +56.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 6,006
 
 WNS, TNS and hold of the routed runs are sign-off's, at its worst mode and
 corner. Area is the standard-cell area without taps, filler and decap; the

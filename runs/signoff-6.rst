@@ -134,6 +134,17 @@ the own checks' of each release. The clock figures of the own check come
 from the flow's extraction; with sign-off's parasitics the latest sink is
 264.1 ps at SS and the SRAM pins 199.2 to 211.7 ps.
 
+The repairs swapped the threshold of 3,796 cells after the tree and none
+later, where the layout of release 1.2 had 5,484 after the tree and 541 on
+global routes (the flows' logs), so the SLVT share fell from 12.40% to
+9.94% with no recovery step of its own.
+
+.. figure:: ../doc/layout.png
+   :width: 480
+   :alt: routed layout of release 1.3
+
+   The routed block of this run.
+
 The worst setup path moved from the register port to lane 0's adder
 (``add_magnitude[18]`` to ``out_result[6]``, +56.8 ps at SS), whose capture
 clock arrives 25.7 ps before its launch clock; the setup repair left it
