@@ -1,4 +1,8 @@
 source $::env(BLOCK_DIR)/setup.tcl
+# a speed grade's own settings, where it has them
+if {[info exists ::env(GRADE_DIR)] && $::env(GRADE_DIR) ne "" && [file exists $::env(GRADE_DIR)/setup.tcl]} {
+  source $::env(GRADE_DIR)/setup.tcl
+}
 set output_dir $::env(BUILD_DIR)/synth
 set_thread_count $::env(THREADS)
 
