@@ -1,6 +1,9 @@
 DESIGN ?= albite_eu
-THREADS ?= 4
-BUILD := build/$(DESIGN)
+include flow/grades.mk
+THREADS ?= $(grade_threads_$(GRADE))
+# an experiment may take a build folder of its own (BUILD_NAME=exp_NAME)
+BUILD_NAME ?= $(GRADE)
+BUILD := build/$(BUILD_NAME)
 BLOCK_DIR := flow/$(DESIGN)
 STAMPS := $(BUILD)/stamps
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
@@ -13,7 +16,7 @@ FUNC_SDC := constraints/$(DESIGN)_func.sdc
 RELEASE_CHANGE :=
 METAL_ECO ?= $(RELEASE_CHANGE)
 JUDGED_DIR := $(if $(RELEASE_CHANGE),$(BUILD)/metal_eco/$(RELEASE_CHANGE),$(BUILD)/final)
-SIGNOFF_CONFIG := $(DESIGN)$(if $(RELEASE_CHANGE),_$(RELEASE_CHANGE))
+SIGNOFF_CONFIG := $(GRADE)$(if $(RELEASE_CHANGE),_$(RELEASE_CHANGE))
 SIGNOFF_DIR := build/signoff/$(SIGNOFF_CONFIG)
 
 export DESIGN THREADS BLOCK_DIR
@@ -29,7 +32,7 @@ export FLOW_HOME PDK_ROOT
 
 include tools/tools.mk
 
-setting = $(shell tclsh flow/lib/setting.tcl $(BLOCK_DIR)/setup.tcl $(1))
+setting = $(shell tclsh flow/lib/setting.tcl $(BLOCK_DIR)/setup.tcl $(1) $(call grade_files,setup.tcl))
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -52,13 +55,19 @@ endef
 LAYOUT_MODE := TEST_PINS_FREE=1
 REPORT_MODE := TEST_PINS_FREE=0
 
-LAYOUT_SCRIPTS := flow/lib/load.tcl $(BLOCK_DIR)/setup.tcl $(FUNC_SDC)
-LAYOUT_SETTINGS := $(TOOL_VERSIONS) threads $(THREADS) $(LAYOUT_MODE)
+LAYOUT_SCRIPTS := flow/lib/load.tcl $(BLOCK_DIR)/setup.tcl $(call grade_files,setup.tcl) $(FUNC_SDC)
+LAYOUT_SETTINGS := $(TOOL_VERSIONS) threads $(THREADS) $(LAYOUT_MODE) core_clk $(CORE_CLK_PERIOD_PS)
 
 .DELETE_ON_ERROR:
-CI_STEPS := ci-function ci-cases test-assertions $(if $(RELEASE_CHANGE),ci-change) ci-flow ci-equivalence ci-early ci-floorplan
+# CI runs the function checks once, and the flow through placement,
+# equivalence and early sign-off for each grade (STEP@GRADE); a grade other
+# than the first also runs its testbench at its own period.
+CI_GRADE_STEPS := ci-flow ci-equivalence ci-early ci-floorplan
+CI_STEPS := ci-function ci-cases test-assertions $(if $(RELEASE_CHANGE),ci-change) \
+  $(foreach grade,$(GRADES),$(addsuffix @$(grade),$(if $(filter-out $(firstword $(GRADES)),$(grade)),ci-bench) $(CI_GRADE_STEPS)))
 
-.PHONY: all synth outline pin-places floorplan grid place report check equivalence ci $(CI_STEPS) ci-change test-lane test-lanes4 final signoff clean FORCE
+.PHONY: all synth outline pin-places floorplan grid place report check equivalence ci ci-function ci-cases ci-bench \
+  $(CI_GRADE_STEPS) ci-change test-lane test-lanes4 final signoff signoff-grade $(addprefix signoff-,$(GRADES)) clean FORCE
 
 all: report final views
 
@@ -70,7 +79,7 @@ report: $(BUILD)/report/placement.rpt
 
 # synthesis
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(BLOCK_DIR)/setup.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(BLOCK_DIR)/setup.tcl $(call grade_files,setup.tcl),$(TOOL_VERSIONS) core_clk $(CORE_CLK_PERIOD_PS))
 
 # Synthesis and the equivalence reference read one copy of the RTL, which
 # may change under a running build.
@@ -99,14 +108,15 @@ pin-places:
 # floorplan, macros, pins, scan flops and taps
 $(STAMPS)/floorplan: $(BUILD)/synth/$(DESIGN).v FORCE
 	$(call stamp,$< $(LAYOUT_SCRIPTS) flow/lib/floorplan.tcl flow/lib/scan_swap.tcl \
-	  $(addprefix $(BLOCK_DIR)/,outline.tcl macros.tcl channels.tcl pins.tcl pin_places.tcl),$(LAYOUT_SETTINGS))
+	  $(addprefix $(BLOCK_DIR)/,outline.tcl macros.tcl channels.tcl pins.tcl pin_places.tcl) \
+	  $(call grade_files,outline.tcl macros.tcl channels.tcl pins.tcl),$(LAYOUT_SETTINGS))
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(STAMPS)/floorplan
 	$(call layout,floorplan,$(LAYOUT_MODE))
 
 # power grid
 $(STAMPS)/grid: $(BUILD)/floorplan/$(DESIGN).odb FORCE
-	$(call stamp,$< $(LAYOUT_SCRIPTS) flow/lib/grid.tcl $(BLOCK_DIR)/grid.tcl,$(LAYOUT_SETTINGS))
+	$(call stamp,$< $(LAYOUT_SCRIPTS) flow/lib/grid.tcl $(BLOCK_DIR)/grid.tcl $(call grade_files,grid.tcl),$(LAYOUT_SETTINGS))
 
 $(BUILD)/grid/$(DESIGN).odb: $(STAMPS)/grid
 	$(call layout,grid,$(LAYOUT_MODE))
@@ -114,14 +124,15 @@ $(BUILD)/grid/$(DESIGN).odb: $(STAMPS)/grid
 # spare islands, global placement and scan chains
 $(STAMPS)/global_place: $(BUILD)/grid/$(DESIGN).odb FORCE
 	$(call stamp,$< $(LAYOUT_SCRIPTS) flow/lib/global_place.tcl flow/lib/spare_cells.tcl $(BLOCK_DIR)/spares.tcl \
-	  flow/lib/scan_stitch.tcl,$(LAYOUT_SETTINGS))
+	  $(call grade_files,spares.tcl) flow/lib/scan_stitch.tcl,$(LAYOUT_SETTINGS))
 
 $(BUILD)/global_place/$(DESIGN).odb: $(STAMPS)/global_place
 	$(call layout,global_place,$(LAYOUT_MODE))
 
 # repair and detailed placement
 $(STAMPS)/detail_place: $(BUILD)/global_place/$(DESIGN).odb FORCE
-	$(call stamp,$< $(LAYOUT_SCRIPTS) flow/lib/detail_place.tcl $(wildcard $(BLOCK_DIR)/revision_ties.tcl),$(LAYOUT_SETTINGS))
+	$(call stamp,$< $(LAYOUT_SCRIPTS) flow/lib/detail_place.tcl $(wildcard $(BLOCK_DIR)/revision_ties.tcl) \
+	  $(call grade_files,revision_ties.tcl),$(LAYOUT_SETTINGS))
 
 $(BUILD)/detail_place/$(DESIGN).odb: $(STAMPS)/detail_place
 	$(call layout,detail_place,$(LAYOUT_MODE))
@@ -140,19 +151,25 @@ check: $(BUILD)/detail_place/$(DESIGN).odb
 
 # equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/detail_place/$(DESIGN).odb
-	$(call equivalence,$(BUILD)/detail_place/$(DESIGN).v,$(BUILD)/synth,$(realpath $(BUILD))/eqcheck)
+	$(call equivalence,$(BUILD)/detail_place/$(DESIGN).v,$(BUILD)/synth,$(realpath $(BUILD))/equivalence)
 
 # continuous integration: each step runs even when an earlier one fails
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	  case $$step in *@*) arguments="GRADE=$${step#*@} $${step%@*}" ;; *) arguments=$$step ;; esac; \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$arguments; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
+	signoff run signoff/$(GRADE).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
+
+# the testbench at the grade's own core_clk period
+ci-bench:
+	signoff run signoff/$(GRADE).toml --only design,bench -j $(THREADS) --out build/ci/bench_$(GRADE)
 
 # the testbench, coverage and mutants on the copy that the release's change patches
 ci-change: patched
@@ -171,7 +188,7 @@ ci-flow: check
 ci-equivalence: equivalence
 
 ci-early: $(BUILD)/detail_place/$(DESIGN).odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/detail_place/$(DESIGN).def --out build/ci/early
+	signoff run signoff/$(GRADE).toml --early $(BUILD)/detail_place/$(DESIGN).def --out build/ci/early_$(GRADE)
 
 ci-floorplan: check_floorplan
 
@@ -204,9 +221,24 @@ test-lane test-lanes4: | build/tests
 # the judged layout with the release bars and the project's own checks
 final: gds routed_picture
 
-signoff: final $(if $(RELEASE_CHANGE),check_base metal-eco patched-synth) views
-	signoff run signoff/$(SIGNOFF_CONFIG).toml --release -j $(THREADS) > build/signoff.log 2>&1; status=$$?; \
-	  tail -n 40 build/signoff.log; $(MAKE) --no-print-directory checks; checks=$$?; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
+# Every grade is built, signed off with the release bars and given the own
+# checks, the grades side by side, each at its pinned thread counts. The
+# whole sign-off runs take turns (build/signoff.lock), so that only one runs
+# at a time. Each grade's log is build/signoff-GRADE.log.
+signoff:
+	@mkdir -p build
+	$(MAKE) --no-print-directory -j $(words $(GRADES)) $(addprefix signoff-,$(GRADES)); status=$$?; \
+	  for grade in $(GRADES); do echo "$$grade:"; tail -n 3 build/signoff-$$grade.log; done; exit $$status
+
+$(addprefix signoff-,$(GRADES)): signoff-%:
+	@mkdir -p build
+	$(MAKE) --no-print-directory -j1 GRADE=$* signoff-grade > build/signoff-$*.log 2>&1; status=$$?; \
+	  echo "make signoff-$*: exit status $$status" >> build/signoff-$*.log; exit $$status
+
+signoff-grade: final $(if $(RELEASE_CHANGE),check_base metal-eco patched-synth) views
+	flock build/signoff.lock signoff run signoff/$(SIGNOFF_CONFIG).toml --release -j $(THREADS) > $(BUILD)/signoff.log 2>&1; \
+	  status=$$?; tail -n 40 $(BUILD)/signoff.log; $(MAKE) --no-print-directory checks; checks=$$?; \
+	  echo "$(GRADE): sign-off exit status $$status, own checks exit status $$checks"; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 
 clean:
 	rm -rf $(BUILD)

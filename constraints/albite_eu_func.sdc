@@ -1,8 +1,17 @@
 source /opt/signoff/sdc.tcl
 
+# The speed grade sets the core_clk period in ps: the layout flow and
+# synthesis from the first clock of the grade's design description, sign-off
+# from the variables of the grade's modes.
+if {![info exists ::env(CORE_CLK_PERIOD_PS)]} {
+  error "CORE_CLK_PERIOD_PS is not set: the speed grade gives the core_clk period"
+}
+set core_clk_period $::env(CORE_CLK_PERIOD_PS)
+
 # clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name cfg_clk -period 4000 [get_ports cfg_clk]
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
+set cfg_clk_period 4000
+create_clock -name cfg_clk -period $cfg_clk_period [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -77,6 +86,17 @@ set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
 if {$scan_enable_free} {
   set_input_delay {*}$core_outside -max 500 [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+  # Shift runs both clocks at one period. Where the core_clk period does not
+  # divide the cfg_clk period, the timer would time the enable into the
+  # cfg_clk flops against a cfg_clk edge a few ps after a core_clk edge, so
+  # each clock's flops take it against their own clock only.
+  if {fmod($cfg_clk_period, $core_clk_period) != 0.0} {
+    set_input_delay {*}$cfg_outside -max 500 -add_delay [get_ports scan_en]
+    set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
+    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
+    set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+  }
 }
 
 # resets
@@ -84,25 +104,25 @@ set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 # the reset pins are asynchronous and reach only the first stage of their synchronizers,
 # so they are bounded to one core_clk period and have no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}] -to [all_registers -data_pins]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}] -to [all_registers -data_pins]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}] -to [all_registers -data_pins]
 
 # cfg_clk to core_clk
 # the CTRL enables and the counter request level pass two-flop synchronizers into core_clk,
 # so they are bounded to one core_clk period and have no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins {u_csr.u_skip_sync/first_stage*/D u_csr.u_pack_sync/first_stage*/D u_csr.u_request_sync/first_stage*/D}]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins {u_csr.u_skip_sync/first_stage*/D u_csr.u_pack_sync/first_stage*/D u_csr.u_request_sync/first_stage*/D}]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins {u_csr.u_skip_sync/first_stage*/D u_csr.u_pack_sync/first_stage*/D u_csr.u_request_sync/first_stage*/D}]
 # the counter select is held while the synchronized request loads the snapshot,
 # so it takes the request's bound
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins {u_csr.snapshot*/D}]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins {u_csr.snapshot*/D}]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins {u_csr.snapshot*/D}]
 
 # core_clk to cfg_clk
 # the counter acknowledge level passes a two-flop synchronizer into cfg_clk,
 # so it takes the same bound and has no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_csr.u_ack_sync/first_stage*/D}]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_csr.u_ack_sync/first_stage*/D}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_csr.u_ack_sync/first_stage*/D}]
 # the snapshot is held while the acknowledge is high and is read only after the
 # acknowledge has passed its synchronizer, so it takes the acknowledge's bound
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_csr.csr_rdata*/D}]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_csr.csr_rdata*/D}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_csr.csr_rdata*/D}]

@@ -1,5 +1,13 @@
 source /opt/signoff/sdc.tcl
 
+# The speed grade sets the core_clk period in ps: the layout flow and
+# synthesis from the first clock of the grade's design description, sign-off
+# from the variables of the grade's modes.
+if {![info exists ::env(CORE_CLK_PERIOD_PS)]} {
+  error "CORE_CLK_PERIOD_PS is not set: the speed grade gives the core_clk period"
+}
+set core_clk_period $::env(CORE_CLK_PERIOD_PS)
+
 # clocks
 create_clock -name core_clk -period 5000 [get_ports core_clk]
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
@@ -85,19 +93,19 @@ set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
 # inputs in shift too, so every crossing keeps its functional bound.
 # the CTRL enables and the counter request level pass two-flop synchronizers into core_clk,
 # so they are bounded to one core_clk period and have no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins {u_csr.u_skip_sync/first_stage*/D u_csr.u_pack_sync/first_stage*/D u_csr.u_request_sync/first_stage*/D}]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins {u_csr.u_skip_sync/first_stage*/D u_csr.u_pack_sync/first_stage*/D u_csr.u_request_sync/first_stage*/D}]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins {u_csr.u_skip_sync/first_stage*/D u_csr.u_pack_sync/first_stage*/D u_csr.u_request_sync/first_stage*/D}]
 # the counter select is held while the synchronized request loads the snapshot,
 # so it takes the request's bound
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins {u_csr.snapshot*/D}]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_pins {u_csr.snapshot*/D}]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins {u_csr.snapshot*/D}]
 
 # core_clk to cfg_clk
 # the counter acknowledge level passes a two-flop synchronizer into cfg_clk,
 # so it takes the same bound and has no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_csr.u_ack_sync/first_stage*/D}]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_csr.u_ack_sync/first_stage*/D}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_csr.u_ack_sync/first_stage*/D}]
 # the snapshot is held while the acknowledge is high and is read only after the
 # acknowledge has passed its synchronizer, so it takes the acknowledge's bound
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_csr.csr_rdata*/D}]
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_csr.csr_rdata*/D}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_csr.csr_rdata*/D}]

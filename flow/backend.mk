@@ -1,6 +1,6 @@
-BACKEND_THREADS ?= 8
-BACKEND_SETTINGS := $(TOOL_VERSIONS) threads $(BACKEND_THREADS)
-BACKEND_SCRIPTS := $(LAYOUT_SCRIPTS) flow/lib/corners.tcl $(BLOCK_DIR)/clock.tcl
+BACKEND_THREADS ?= $(grade_backend_threads_$(GRADE))
+BACKEND_SETTINGS := $(TOOL_VERSIONS) threads $(BACKEND_THREADS) core_clk $(CORE_CLK_PERIOD_PS)
+BACKEND_SCRIPTS := $(LAYOUT_SCRIPTS) flow/lib/corners.tcl $(BLOCK_DIR)/clock.tcl $(call grade_files,clock.tcl route.tcl eco.tcl)
 SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 PYTHON ?= python3
 
@@ -23,7 +23,8 @@ $(foreach stage,$(BACKEND_STAGES),$(BUILD)/$(stage)/$(DESIGN).odb): private THRE
 
 # clock trees, then setup and hold repair at every corner
 $(STAMPS)/clock_tree: $(BUILD)/detail_place/$(DESIGN).odb FORCE
-	$(call stamp,$< $(BACKEND_SCRIPTS) flow/lib/clock_tree.tcl $(wildcard $(LAYOUT_HOOKS)/clock_tree.tcl),$(BACKEND_SETTINGS) $(LAYOUT_MODE))
+	$(call stamp,$< $(BACKEND_SCRIPTS) flow/lib/clock_tree.tcl flow/lib/scan_order.tcl $(call grade_files,scan_arrivals.tcl) \
+	  $(wildcard $(LAYOUT_HOOKS)/clock_tree.tcl),$(BACKEND_SETTINGS) $(LAYOUT_MODE))
 
 $(BUILD)/clock_tree/$(DESIGN).odb: $(STAMPS)/clock_tree
 	$(call layout,clock_tree,$(LAYOUT_MODE))
@@ -120,12 +121,21 @@ $(ECO_DIR)/$(DESIGN).gds: $(STAMPS)/metal_eco_$(METAL_ECO)_gds
 # judged by it, and one without by the general one on its layout. The first
 # run of a change takes RECORD=1, which writes its figures to the record, for
 # the runs after it to be compared with.
-ECO_CONFIG = $(if $(wildcard signoff/$(DESIGN)_$(METAL_ECO).toml),signoff/$(DESIGN)_$(METAL_ECO).toml,signoff/$(DESIGN)_eco.toml -D layout=$(ECO_DIR))
+ECO_CONFIG = $(if $(wildcard signoff/$(GRADE)_$(METAL_ECO).toml),signoff/$(GRADE)_$(METAL_ECO).toml,signoff/$(GRADE)_eco.toml -D layout=$(ECO_DIR))
 
 metal-eco-signoff: $(ECO_DIR)/$(DESIGN).gds $(if $(CHANGE_PATCHES),$(PATCHED)/synth/$(DESIGN).v) views
-	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/$(DESIGN)_$(METAL_ECO) \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out build/signoff/$(GRADE)_$(METAL_ECO) \
 	  $(if $(RECORD),--record) \
-	  > build/signoff_eco_$(METAL_ECO).log 2>&1; status=$$?; tail -n 40 build/signoff_eco_$(METAL_ECO).log; exit $$status
+	  > $(BUILD)/signoff_eco_$(METAL_ECO).log 2>&1; status=$$?; tail -n 40 $(BUILD)/signoff_eco_$(METAL_ECO).log; exit $$status
+
+# Each clock leaf's arrival at the fast corner on the final layout, which
+# the scan order of the grade's next build takes in place of the tree's
+# estimate. The table is committed in the grade's own settings.
+.PHONY: scan-arrivals
+scan-arrivals: $(call as_built,$(BUILD)/final/$(DESIGN).odb)
+	@test -n "$(GRADE_DIR)" || { echo "the $(GRADE) grade keeps no settings of its own"; exit 1; }
+	$(call layout,scan_arrivals,$(REPORT_MODE) SCAN_ARRIVALS_OUT=$(GRADE_DIR)/scan_arrivals.tcl)
+	tail -n 1 $(BUILD)/scan_arrivals/log
 
 # The committed map of the spare islands of the released layout, as a table
 # and a picture, with the spares that its change takes marked and the free

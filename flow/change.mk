@@ -27,7 +27,8 @@ $(PATCHED)/design.json: $(STAMPS)/patched_$(METAL_ECO)
 	$(PYTHON) scripts/change_design.py design.json $(PATCHED) > $@.new && mv $@.new $@
 
 $(PATCHED)/synth/$(DESIGN).v: private BUILD_DIR = $(PATCHED)
-$(PATCHED)/synth/$(DESIGN).v: $(PATCHED)/design.json $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(BLOCK_DIR)/setup.tcl
+$(PATCHED)/synth/$(DESIGN).v: $(PATCHED)/design.json $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(BLOCK_DIR)/setup.tcl \
+  $(call grade_files,setup.tcl)
 	rm -rf $(PATCHED)/synth && mkdir -p $(PATCHED)/synth/rtl
 	cp $(addprefix $(PATCHED)/rtl/,$(notdir $(RTL_FILES))) $(PATCHED)/synth/rtl/
 	$(call synthesize,$(PATCHED_RTL))
@@ -35,13 +36,16 @@ $(PATCHED)/synth/$(DESIGN).v: $(PATCHED)/design.json $(FUNC_SDC) tools/synth.tcl
 
 # the changed layout's netlist against the patched RTL
 metal-eco-equivalence: $(call as_built,$(ECO_DIR)/$(DESIGN).v $(PATCHED)/synth/$(DESIGN).v)
-	$(call equivalence,$(ECO_DIR)/$(DESIGN).v,$(PATCHED)/synth,$(realpath $(BUILD))/eqcheck_$(METAL_ECO))
+	$(call equivalence,$(ECO_DIR)/$(DESIGN).v,$(PATCHED)/synth,$(realpath $(BUILD))/equivalence_$(METAL_ECO))
 
-# The base of a change must be the released layout, byte for byte, as the
-# record of the release that it starts from gives it.
-BASE_RECORD := runs/release-1.3.rst
+# A grade released before, and the base of a metal-only change, must be the
+# released layout, byte for byte, as the record of its release gives it.
+# The 1.0 GHz grade is release 1.3's layout; the 1.1 GHz grade has no
+# release before 1.4.
+BASE_RECORD := $(grade_base_record_$(GRADE))
 
 check_base: $(call as_built,$(addprefix $(BUILD)/final/$(DESIGN),.v .spef .gds))
-	@mkdir -p build/checks
+	@test -n "$(BASE_RECORD)" || { echo "CHECK base FAIL the $(GRADE) grade has no release record to compare with"; exit 1; }
+	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/check_base.py $(BASE_RECORD) $(addprefix $(BUILD)/final/$(DESIGN),.v .spef .gds) \
-	  > build/checks/base.log 2>&1; status=$$?; cat build/checks/base.log; $(call passed,build/checks/base.log)
+	  > $(CHECKS)/base.log 2>&1; status=$$?; cat $(CHECKS)/base.log; $(call passed,$(CHECKS)/base.log)

@@ -1,4 +1,4 @@
-CHECKS := build/checks
+CHECKS := $(BUILD)/checks
 CHECK_LAYOUT = $(JUDGED_DIR)/$(DESIGN)
 CHECK_PARASITICS ?= $(CHECK_LAYOUT).spef
 CHAIN_LISTS = $(BUILD)/scan/chains.txt
@@ -14,7 +14,7 @@ $(foreach tool,layout_check cell_models compiled_bench compiled_run four_state_s
 
 .PHONY: checks check_hold_buffers check_clock_tree check_vt_share check_floorplan check_floorplan_change check_scan_shift check_reset_x check_views check_drc_windows
 
-checks: $(if $(RELEASE_CHANGE),check_base) check_clock_tree check_vt_share check_hold_buffers check_floorplan $(if $(RELEASE_CHANGE),check_floorplan_change) check_scan_shift \
+checks: $(if $(RELEASE_CHANGE)$(BASE_RECORD),check_base) check_clock_tree check_vt_share check_hold_buffers check_floorplan $(if $(RELEASE_CHANGE),check_floorplan_change) check_scan_shift \
   check_reset_x check_views check_drc_windows
 
 # insertion delay and skew over every sink at each corner

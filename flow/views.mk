@@ -1,8 +1,13 @@
 VIEWS := $(BUILD)/views
-VIEWS_SCRATCH := build/views
+VIEWS_SCRATCH := $(BUILD)/views_scratch
 FINAL := $(JUDGED_DIR)/$(DESIGN)
 TIMING_VIEWS := SS FF shift_SS shift_FF
-COMMITTED_VIEWS := $(DESIGN).lef $(foreach view,$(TIMING_VIEWS),$(DESIGN)_$(view).lib) $(DESIGN).scan
+
+# Every grade has the block's one abstract, and timing models and a scan
+# description named after the grade.
+grade_views = $(DESIGN).lef $(foreach view,$(TIMING_VIEWS),$(1)_$(view).lib) $(1).scan
+COMMITTED_VIEWS := $(call grade_views,$(GRADE))
+ALL_GRADE_VIEWS := $(sort $(foreach grade,$(GRADES),$(call grade_views,$(grade))))
 VIEW_FILES := $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(addprefix $(VIEWS)/$(DESIGN),.v .spef _func.sdc _shift.sdc .gds)
 
 .PHONY: views views-commit pin-table check_views views-driver-comparison
@@ -11,7 +16,7 @@ views: $(VIEWS)/check.log
 
 # abstract and timing models of the final layout
 $(STAMPS)/views: $(FINAL).odb FORCE
-	$(call stamp,$< $(FINAL).spef $(LAYOUT_SCRIPTS) $(SHIFT_SDC) flow/lib/corners.tcl flow/lib/views.tcl,$(TOOL_VERSIONS) $(REPORT_MODE))
+	$(call stamp,$< $(FINAL).spef $(LAYOUT_SCRIPTS) $(SHIFT_SDC) flow/lib/corners.tcl flow/lib/views.tcl,$(TOOL_VERSIONS) $(REPORT_MODE) core_clk $(CORE_CLK_PERIOD_PS))
 
 # Each model comes from a session of its own, one corner and one mode, and
 # without the driving cell of the inputs, which would add its delay to every
@@ -19,23 +24,23 @@ $(STAMPS)/views: $(FINAL).odb FORCE
 # corner, mode, view name.
 define timing_view
 	@mkdir -p $(VIEWS_SCRATCH)
-	sed '/^\s*set_driving_cell/d' constraints/$(DESIGN)_$(2).sdc > $(VIEWS_SCRATCH)/$(DESIGN)_$(3).sdc
+	sed '/^\s*set_driving_cell/d' constraints/$(DESIGN)_$(2).sdc > $(VIEWS_SCRATCH)/$(GRADE)_$(3).sdc
 	$(call layout,views,$(REPORT_MODE) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SCRATCH=$(VIEWS_SCRATCH) \
-	  VIEW_LAYOUT=$(JUDGED_DIR) SDC_FILE=$(VIEWS_SCRATCH)/$(DESIGN)_$(3).sdc)
+	  VIEW_LAYOUT=$(JUDGED_DIR) SDC_FILE=$(VIEWS_SCRATCH)/$(GRADE)_$(3).sdc)
 	mv $(VIEWS)/log $(VIEWS)/$(3).log
 endef
 
-$(VIEWS)/$(DESIGN)_SS.lib $(VIEWS)/$(DESIGN).lef &: $(STAMPS)/views
+$(VIEWS)/$(GRADE)_SS.lib $(VIEWS)/$(DESIGN).lef &: $(STAMPS)/views
 	$(call timing_view,slow,func,SS)
 
-$(VIEWS)/$(DESIGN)_FF.lib: $(STAMPS)/views | $(VIEWS)/$(DESIGN)_SS.lib
+$(VIEWS)/$(GRADE)_FF.lib: $(STAMPS)/views | $(VIEWS)/$(GRADE)_SS.lib
 	$(call timing_view,fast,func,FF)
 
 # scan shift, where both clocks run at 200 MHz and hold binds at FF
-$(VIEWS)/$(DESIGN)_shift_SS.lib: $(STAMPS)/views | $(VIEWS)/$(DESIGN)_FF.lib
+$(VIEWS)/$(GRADE)_shift_SS.lib: $(STAMPS)/views | $(VIEWS)/$(GRADE)_FF.lib
 	$(call timing_view,slow,shift,shift_SS)
 
-$(VIEWS)/$(DESIGN)_shift_FF.lib: $(STAMPS)/views | $(VIEWS)/$(DESIGN)_shift_SS.lib
+$(VIEWS)/$(GRADE)_shift_FF.lib: $(STAMPS)/views | $(VIEWS)/$(GRADE)_shift_SS.lib
 	$(call timing_view,fast,shift,shift_FF)
 
 # The kit has one set of extraction rules, so one SPEF serves both corners.
@@ -43,19 +48,21 @@ $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds: $(VIEWS)/$(
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc
+# the grade's constraints, with the core_clk period that they read set first
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(GRADE_DESIGN)
 	@mkdir -p $(VIEWS)
-	cp $< $@
+	{ echo "# the $(GRADE) grade: core_clk at $(CORE_CLK_PERIOD_PS) ps, from $(GRADE_DESIGN)"; \
+	  echo "set ::env(CORE_CLK_PERIOD_PS) $(CORE_CLK_PERIOD_PS)"; cat $<; } > $@
 
 # The chains are traced through the final netlist, since the layout may
 # reorder them after the listing, and must agree with the listing.
-$(VIEWS)/$(DESIGN).scan: $(FINAL).v $(BUILD)/scan/chains.txt $(FUNC_SDC) $(SHIFT_SDC) flow/lib/scan_description.tcl
+$(VIEWS)/$(GRADE).scan: $(FINAL).v $(BUILD)/scan/chains.txt $(FUNC_SDC) $(SHIFT_SDC) flow/lib/scan_description.tcl
 	@mkdir -p $(VIEWS)
 	tclsh flow/lib/scan_description.tcl $(FINAL).v $(BUILD)/scan/chains.txt $(FUNC_SDC) $(SHIFT_SDC) $@ \
 	  > $(VIEWS)/scan.log 2>&1; status=$$?; cat $(VIEWS)/scan.log; exit $$status
 
 # a mode's models and the constraints that their sessions read, at SS and FF
-model_group = $(1) $(foreach corner,SS FF,$(VIEWS)/$(DESIGN)_$(2)$(corner).lib $(VIEWS_SCRATCH)/$(DESIGN)_$(2)$(corner)_read.sdc)
+model_group = $(1) $(foreach corner,SS FF,$(VIEWS)/$(GRADE)_$(2)$(corner).lib $(VIEWS_SCRATCH)/$(GRADE)_$(2)$(corner)_read.sdc)
 
 # pins against the netlist's ports, arcs against each port's clock, and each
 # mode's slow clock-to-output and minimum period against the fast one's
@@ -75,8 +82,10 @@ check_views: $(call as_built,$(VIEW_FILES))
 
 # The abstract, the timing models and the scan description are committed in
 # views/, where sign-off compares them with the ones just built. The pin
-# table of the integration notes is renewed from the committed abstract.
-STALE_VIEWS = $(filter-out $(addprefix views/,$(COMMITTED_VIEWS)),$(wildcard views/$(DESIGN)*))
+# table of the integration notes is renewed from the committed abstract. A
+# file in views/ that is no view of any grade by its exact name is stale,
+# so that committing one grade's views leaves the other's in place.
+STALE_VIEWS = $(filter-out $(addprefix views/,$(ALL_GRADE_VIEWS)),$(wildcard views/*))
 
 views-commit: views
 	@mkdir -p views
@@ -92,22 +101,22 @@ pin-table: views/$(DESIGN).lef flow/lib/pin_table.tcl
 # and are no hand-off view. Their sessions share the log of the flow's own, so
 # they run after those and in turn.
 VIEWS_DRIVER := $(BUILD)/views_driver
-DRIVER_MODELS := $(foreach view,$(TIMING_VIEWS),$(VIEWS_DRIVER)/$(DESIGN)_$(view).lib)
-FLOW_MODELS := $(foreach view,$(TIMING_VIEWS),$(VIEWS)/$(DESIGN)_$(view).lib)
+DRIVER_MODELS := $(foreach view,$(TIMING_VIEWS),$(VIEWS_DRIVER)/$(GRADE)_$(view).lib)
+FLOW_MODELS := $(foreach view,$(TIMING_VIEWS),$(VIEWS)/$(GRADE)_$(view).lib)
 view_mode = $(if $(filter shift_%,$(1)),shift,func)
 
 views-driver-comparison: $(VIEWS_DRIVER)/comparison.txt
 
-$(DRIVER_MODELS): $(VIEWS_DRIVER)/$(DESIGN)_%.lib: $(call as_built,$(STAMPS)/views) flow/lib/views.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+$(DRIVER_MODELS): $(VIEWS_DRIVER)/$(GRADE)_%.lib: $(call as_built,$(STAMPS)/views) flow/lib/views.tcl $(FUNC_SDC) $(SHIFT_SDC) \
   | $(call as_built,$(FLOW_MODELS))
 	@mkdir -p $(VIEWS_DRIVER)
 	$(call layout,views,$(REPORT_MODE) VIEW_CORNER=$(if $(filter %SS,$*),slow,fast) VIEW_MODE=$(call view_mode,$*) VIEW_LAYOUT=$(JUDGED_DIR) \
 	  VIEW_SCRATCH=$(VIEWS_DRIVER) VIEW_DIR=$(VIEWS_DRIVER) SDC_FILE=constraints/$(DESIGN)_$(call view_mode,$*).sdc)
 	mv $(VIEWS)/log $(VIEWS_DRIVER)/$*.log
 
-$(VIEWS_DRIVER)/$(DESIGN)_FF.lib: | $(VIEWS_DRIVER)/$(DESIGN)_SS.lib
-$(VIEWS_DRIVER)/$(DESIGN)_shift_SS.lib: | $(VIEWS_DRIVER)/$(DESIGN)_FF.lib
-$(VIEWS_DRIVER)/$(DESIGN)_shift_FF.lib: | $(VIEWS_DRIVER)/$(DESIGN)_shift_SS.lib
+$(VIEWS_DRIVER)/$(GRADE)_FF.lib: | $(VIEWS_DRIVER)/$(GRADE)_SS.lib
+$(VIEWS_DRIVER)/$(GRADE)_shift_SS.lib: | $(VIEWS_DRIVER)/$(GRADE)_FF.lib
+$(VIEWS_DRIVER)/$(GRADE)_shift_FF.lib: | $(VIEWS_DRIVER)/$(GRADE)_shift_SS.lib
 
 # values at the smallest transition and a 10 fF load
 $(VIEWS_DRIVER)/comparison.txt: $(DRIVER_MODELS) $(call as_built,$(FLOW_MODELS)) scripts/compare_model_arcs.py
@@ -115,10 +124,11 @@ $(VIEWS_DRIVER)/comparison.txt: $(DRIVER_MODELS) $(call as_built,$(FLOW_MODELS))
 	mv $@.new $@
 	cat $@
 
-# The models of the released layout against those of the release before,
-# taken from that release's commit, on arcs of every interface and both
-# clocks, at a 20 ps transition and a 10 fF load
-BASE_RELEASE_COMMIT := a3cec9e
+# A grade's models against those of release 1.3's 1.0 GHz grade, taken from
+# that release's commit, on arcs of every interface and both clocks, at a
+# 20 ps transition and a 10 fF load
+BASE_RELEASE_COMMIT := 99c2e24
+BASE_RELEASE_LABEL := 1.3
 VIEWS_RELEASE := $(BUILD)/views_release
 RELEASE_ARCS := check:core_clk:iss_valid check:core_clk:iss_data[0] output:core_clk:iss_ready output:core_clk:cmp_valid \
   check:core_clk:fill_valid check:core_clk:fill_data[0] output:core_clk:fill_ready output:core_clk:rdo_valid \
@@ -130,8 +140,8 @@ RELEASE_ARCS := check:core_clk:iss_valid check:core_clk:iss_data[0] output:core_
 views-release-comparison: $(call as_built,$(FLOW_MODELS)) scripts/compare_model_arcs.py
 	@mkdir -p $(VIEWS_RELEASE)/base
 	for view in $(TIMING_VIEWS); do \
-	  git show $(BASE_RELEASE_COMMIT):views/$(DESIGN)_$$view.lib > $(VIEWS_RELEASE)/base/$(DESIGN)_$$view.lib || exit 1; \
+	  git show $(BASE_RELEASE_COMMIT):views/$(DESIGN)_$$view.lib > $(VIEWS_RELEASE)/base/$(GRADE)_$$view.lib || exit 1; \
 	done
-	$(PYTHON) scripts/compare_model_arcs.py --labels 1.2 1.3 --slew 20 $(addprefix --arc ,$(RELEASE_ARCS)) \
+	$(PYTHON) scripts/compare_model_arcs.py --labels $(BASE_RELEASE_LABEL) $(GRADE) --slew 20 $(addprefix --arc ,$(RELEASE_ARCS)) \
 	  $(VIEWS_RELEASE)/base $(VIEWS) > $(VIEWS_RELEASE)/comparison.txt
 	cat $(VIEWS_RELEASE)/comparison.txt

@@ -1,5 +1,5 @@
 set design albite_eu
-set build_dir build/$design
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build_dir/final/$design.def"}]
 set parasitics [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build_dir/final/$design.spef"}]
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/${design}_func.sdc"}]

@@ -1,4 +1,8 @@
-include = "signoff/albite_eu.limits.toml"
+# The part of sign-off that both speed grades share: macros, modes, port
+# budgets of the test ports, allowances, inserted ports, crossings, the power
+# workload and the faults planted in the RTL. It includes no limits file:
+# each grade's configuration includes its own limits and this file, and sets
+# core_clk_period_ps, which the constraints of both modes read.
 
 [[macro]]
 name = "fakeram_256x64"
@@ -7,10 +11,14 @@ model = ["tb/cells/fakeram_256x64.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/albite_eu_func.sdc"]
+vars = { CORE_CLK_PERIOD_PS = "$core_clk_period_ps" }
 
+# shift runs both clocks at 200 MHz; its crossing bounds keep the grade's
+# core_clk period
 [[mode]]
 name = "shift"
 sdc = ["constraints/albite_eu_shift.sdc"]
+vars = { CORE_CLK_PERIOD_PS = "$core_clk_period_ps" }
 
 # the specification gives the test ports no budget, so they get 500 ps in every mode
 [[timing.port]]
@@ -74,3 +82,15 @@ reason = "the counter select is held while the synchronized request loads the sn
 [power]
 workload = "test=workload"
 
+# faults planted in the RTL, which both grades share
+[[fault]]
+name = "control_without_reset"
+patch = "tests/faults/control_without_reset.patch"
+command = "make check_reset_x THREADS=1"
+says = "CHECK reset_xcheck FAIL"
+
+[[fault]]
+name = "stale_read_use"
+patch = "tests/faults/stale_read_use.patch"
+command = "make test-assertions THREADS=1"
+says = "bank read-data register loads without a read in the cycle before"

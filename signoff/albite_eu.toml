@@ -1,9 +1,11 @@
-include = "signoff/albite_eu.common.toml"
+# The 1.0 GHz grade, as released at 1.3
+include = ["signoff/albite_eu.limits.toml", "signoff/albite_eu.common.toml"]
 design = "design.json"
 
 # the layout judged: the final one, or a metal-only change on it
 [vars]
 layout = "build/albite_eu/final"
+core_clk_period_ps = "1000"
 
 [files]
 synth = "build/albite_eu/synth/albite_eu.v"
@@ -23,8 +25,20 @@ committed = "views/albite_eu.lef"
 built = "build/albite_eu/views/albite_eu.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/albite_eu/views/*.lib"
+committed = "views/albite_eu_SS.lib"
+built = "build/albite_eu/views/albite_eu_SS.lib"
+
+[[rebuilt]]
+committed = "views/albite_eu_FF.lib"
+built = "build/albite_eu/views/albite_eu_FF.lib"
+
+[[rebuilt]]
+committed = "views/albite_eu_shift_SS.lib"
+built = "build/albite_eu/views/albite_eu_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/albite_eu_shift_FF.lib"
+built = "build/albite_eu/views/albite_eu_shift_FF.lib"
 
 [[rebuilt]]
 committed = "views/albite_eu.scan"
@@ -66,18 +80,6 @@ says = "CHECK scan_shift FAIL 1 of 16 chains"
 needs = ["build/albite_eu/final/albite_eu.v", "build/albite_eu/scan/chains.txt"]
 
 [[fault]]
-name = "control_without_reset"
-patch = "tests/faults/control_without_reset.patch"
-command = "make check_reset_x THREADS=1"
-says = "CHECK reset_xcheck FAIL"
-
-[[fault]]
-name = "stale_read_use"
-patch = "tests/faults/stale_read_use.patch"
-command = "make test-assertions THREADS=1"
-says = "bank read-data register loads without a read in the cycle before"
-
-[[fault]]
 name = "lef_pin_dropped"
 build = "tclsh tests/faults/drop_lef_pin.tcl build/albite_eu/views/albite_eu.lef cmp_valid"
 command = "make check_views AS_BUILT=1 THREADS=1"
@@ -86,8 +88,8 @@ needs = [
   "build/albite_eu/views/albite_eu.lef", "build/albite_eu/views/albite_eu.v",
   "build/albite_eu/views/albite_eu_SS.lib", "build/albite_eu/views/albite_eu_FF.lib",
   "build/albite_eu/views/albite_eu_shift_SS.lib", "build/albite_eu/views/albite_eu_shift_FF.lib",
-  "build/views/albite_eu_SS_read.sdc", "build/views/albite_eu_FF_read.sdc",
-  "build/views/albite_eu_shift_SS_read.sdc", "build/views/albite_eu_shift_FF_read.sdc"
+  "build/albite_eu/views_scratch/albite_eu_SS_read.sdc", "build/albite_eu/views_scratch/albite_eu_FF_read.sdc",
+  "build/albite_eu/views_scratch/albite_eu_shift_SS_read.sdc", "build/albite_eu/views_scratch/albite_eu_shift_FF_read.sdc"
 ]
 
 # The DRC window check takes half an hour over the die, so its fault runs

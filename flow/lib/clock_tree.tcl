@@ -1,6 +1,6 @@
 source flow/lib/load.tcl
 source flow/lib/corners.tcl
-source $block_dir/clock.tcl
+source_block clock.tcl
 load_stage_corners detail_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer

@@ -6,7 +6,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 if {[file exists $block_dir/revision_ties.tcl]} {
-  source $block_dir/revision_ties.tcl
+  source_block revision_ties.tcl
 }
 global_connect
 

@@ -1,8 +1,8 @@
 source flow/lib/load.tcl
 source flow/lib/corners.tcl
-source $block_dir/clock.tcl
-source $block_dir/route.tcl
-source $block_dir/eco.tcl
+source_block clock.tcl
+source_block route.tcl
+source_block eco.tcl
 load_stage_corners detail_route
 set ::clock_tree_built 1
 foreach {mode sdc} $eco_modes {

@@ -3,7 +3,7 @@ read_libraries
 read_verilog $build_dir/synth/$design.v
 link_design -hier $design
 
-source $block_dir/outline.tcl
+source_block outline.tcl
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
 initialize_floorplan -site $site \
@@ -11,11 +11,11 @@ initialize_floorplan -site $site \
   -core_area [list $die_margin $die_margin [expr {$die_width - $die_margin}] [expr {$die_height - $die_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-source $block_dir/macros.tcl
+source_block macros.tcl
 source flow/lib/scan_swap.tcl
-source $block_dir/channels.tcl
+source_block channels.tcl
 read_timing
-source $block_dir/pins.tcl
+source_block pins.tcl
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

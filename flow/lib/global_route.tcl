@@ -1,7 +1,7 @@
 source flow/lib/load.tcl
 source flow/lib/corners.tcl
-source $block_dir/clock.tcl
-source $block_dir/route.tcl
+source_block clock.tcl
+source_block route.tcl
 load_stage_corners clock_tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -1,7 +1,7 @@
 source flow/lib/load.tcl
 load_stage floorplan
 
-source $block_dir/grid.tcl
+source_block grid.tcl
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS

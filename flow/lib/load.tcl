@@ -1,5 +1,16 @@
 set block_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "flow/$::env(DESIGN)"}]
-source $block_dir/setup.tcl
+
+# A speed grade other than the block's first keeps the settings in which it
+# differs in a folder of its own (GRADE_DIR), each file read after the
+# block's file of the same name.
+set grade_dir [expr {[info exists ::env(GRADE_DIR)] ? $::env(GRADE_DIR) : ""}]
+proc source_block {file} {
+  uplevel #0 [list source $::block_dir/$file]
+  if {$::grade_dir ne "" && [file exists $::grade_dir/$file]} {
+    uplevel #0 [list source $::grade_dir/$file]
+  }
+}
+source_block setup.tcl
 set build_dir $::env(BUILD_DIR)
 
 proc read_libraries {} {

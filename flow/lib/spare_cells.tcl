@@ -1,4 +1,4 @@
-source $block_dir/spares.tcl
+source_block spares.tcl
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo [ord::microns_to_dbu $macro_halo]

@@ -54,10 +54,12 @@ if {[info exists ::env(VIEW_DIR)]} {
   set views_dir $::env(VIEW_DIR)
 }
 file mkdir $views_dir
-set liberty_file $views_dir/${design}_$view_name.lib
-write_timing_model -library_name ${design}_$view_name -cell_name $design $liberty_file
+# the models are named after the speed grade, their cell after the block
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : $design}]
+set liberty_file $views_dir/${grade}_$view_name.lib
+write_timing_model -library_name ${grade}_$view_name -cell_name $design $liberty_file
 mark_generated $liberty_file "/* $generated_note */"
-write_sdc $::env(VIEW_SCRATCH)/${design}_${view_name}_read.sdc
+write_sdc $::env(VIEW_SCRATCH)/${grade}_${view_name}_read.sdc
 
 # The abstract does not depend on the corner, so the slow session writes it.
 # The tool closes every layer in use over the whole block. Only the signal

@@ -1,0 +1,50 @@
+# Speed grades. Each grade has its own design description, whose core_clk
+# period the constraints, synthesis and the layout take, its own build
+# folder (build/GRADE), sign-off configuration (signoff/GRADE.toml) and
+# committed timing models, and settings of its own only where they differ
+# from the block's: flow/GRADE/NAME.tcl is read after flow/DESIGN/NAME.tcl.
+# The outline, pins, macros, spare islands and scan chains are the block's
+# in every grade, so one abstract serves both.
+GRADES := albite_eu albite_eu_1100
+GRADE ?= albite_eu
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is none of $(GRADES))
+endif
+
+# 1.0 GHz, as released at 1.3
+grade_design_albite_eu := design.json
+# 1.1 GHz
+grade_design_albite_eu_1100 := design_1100.json
+
+# Share of SLVT cells that the own Vt check holds each grade to: release
+# 1.3's for the 1.0 GHz grade, the specification's limit for the 1.1 GHz one.
+grade_slvt_target_albite_eu := 12.40
+grade_slvt_target_albite_eu_1100 := 35.0
+
+GRADE_DESIGN := $(grade_design_$(GRADE))
+GRADE_DIR := $(if $(filter-out $(DESIGN),$(GRADE)),flow/$(GRADE))
+SLVT_TARGET := $(grade_slvt_target_$(GRADE))
+CORE_CLK_PERIOD_PS := $(shell python3 scripts/clock_period.py $(GRADE_DESIGN) core_clk)
+ifeq ($(CORE_CLK_PERIOD_PS),)
+$(error no core_clk period in $(GRADE_DESIGN))
+endif
+
+# a grade's own settings files, which the stamps of the stages that read
+# the block's file of the same name include
+grade_files = $(if $(GRADE_DIR),$(wildcard $(addprefix $(GRADE_DIR)/,$(1))))
+
+export GRADE GRADE_DIR CORE_CLK_PERIOD_PS SLVT_TARGET
+
+# Thread counts, pinned so that a run repeats exactly: those of the stages
+# up to placement, then of the clock tree on. The 1.0 GHz grade keeps the
+# counts that built release 1.3; the two grades' release runs go side by
+# side within the machine's 15 cores.
+grade_threads_albite_eu := 4
+grade_backend_threads_albite_eu := 8
+grade_threads_albite_eu_1100 := 4
+grade_backend_threads_albite_eu_1100 := 6
+
+# The record of the release whose layout a grade must rebuild byte for byte
+# (make check_base), where it has one.
+grade_base_record_albite_eu := runs/release-1.3.rst
+grade_base_record_albite_eu_1100 :=
