@@ -1,4 +1,4 @@
-REPORTS := build/reports
+REPORTS := $(BUILD)/reports
 REPORT_LAYOUT ?= $(JUDGED_DIR)
 REPORT_SYNTH ?= $(if $(RELEASE_CHANGE),$(BUILD)/patched/$(RELEASE_CHANGE),$(BUILD))/synth/$(DESIGN).v
 REPORT_SIGNOFF ?= $(SIGNOFF_DIR)
@@ -52,15 +52,15 @@ report_macro_clocks:
 # power of the workload by class of cell, and of each register bank by pin
 report_power:
 	@mkdir -p $(REPORTS)
-	$(PYTHON) scripts/report_power_classes.py $(REPORT_SIGNOFF) --limits signoff/$(DESIGN).limits.toml \
+	$(PYTHON) scripts/report_power_classes.py $(REPORT_SIGNOFF) --limits signoff/$(GRADE).limits.toml \
 	  --spare-prefix $(call setting,spare_prefix) > $(REPORTS)/power_classes.txt; status=$$?; \
 	  cat $(REPORTS)/power_classes.txt; [ $$status -eq 0 ]
 
 # paths through the nets that a metal-only change touched, in the func mode
 # at SS and FF, before (the final layout in the base's sign-off run) and after
 # (the changed layout in the change's run)
-CHANGE_SIGNOFF ?= build/signoff/$(DESIGN)_$(METAL_ECO)
-BASE_SIGNOFF ?= build/signoff/$(DESIGN)
+CHANGE_SIGNOFF ?= build/signoff/$(GRADE)_$(METAL_ECO)
+BASE_SIGNOFF ?= build/signoff/$(GRADE)
 CHANGE_REPORTS := $(foreach side,base change,$(foreach corner,SS FF,report_change_paths_$(side)_$(corner)))
 
 .PHONY: report_change_paths $(CHANGE_REPORTS)
@@ -73,3 +73,34 @@ $(CHANGE_REPORTS): report_change_paths_%:
 	  REPORT_DEF=$(if $(filter base_%,$*),$(BUILD)/final,$(ECO_DIR))/$(DESIGN).def \
 	  REPORT_SIGNOFF=$(if $(filter base_%,$*),$(BASE_SIGNOFF),$(CHANGE_SIGNOFF)) \
 	  REPORT_SPEF=$(if $(filter base_%,$*),$(BASE_SIGNOFF),$(CHANGE_SIGNOFF))/parasitics)
+
+# Worst setup slack of each unit at SS in the functional mode: of a layout
+# stage (UNIT_STAGE, wires estimated from placement before routing), or of
+# sign-off's own session (UNIT_STAGE=signoff). Endpoints under UNIT_MARGIN
+# are counted; 91 ps is the period that 1.1 GHz takes from 1.0 GHz.
+UNIT_STAGE ?= final
+UNIT_MARGIN ?= 91
+
+.PHONY: unit-slack
+UNIT_TABLE = $(if $(filter signoff,$(UNIT_STAGE)),$(REPORT_SIGNOFF)/timing/func/SS/sta.tsv,$(REPORTS)/unit_slack_$(UNIT_STAGE).tsv)
+
+unit-slack:
+	@mkdir -p $(REPORTS)
+	$(if $(filter signoff,$(UNIT_STAGE)),,$(call layout,unit_slack,$(REPORT_MODE) UNIT_STAGE=$(UNIT_STAGE) UNIT_OUT=$(UNIT_TABLE)))
+	$(PYTHON) scripts/report_unit_slack.py $(UNIT_TABLE) --margin $(UNIT_MARGIN) --label "$(GRADE), $(UNIT_STAGE), func SS" \
+	  > $(REPORTS)/unit_slack_$(UNIT_STAGE).txt; status=$$?; cat $(REPORTS)/unit_slack_$(UNIT_STAGE).txt; exit $$status
+
+# Hold cells of every layout stage from the clock tree on, by class, from
+# their connections alone (the functional ones in front of an SRAM counted
+# apart). Placement has none, since hold is first repaired after the tree.
+HOLD_STAGES := clock_tree global_route detail_route eco final
+
+.PHONY: hold-cells
+hold-cells:
+	@mkdir -p $(REPORTS)
+	@printf '%-14s %6s %6s %6s %6s %6s %12s\n' stage all func sram shift both scan_enable > $(REPORTS)/hold_cells.txt
+	@for stage in $(HOLD_STAGES); do \
+	  $(call layout,hold_cells,HOLD_STAGE=$$stage HOLD_OUT=$(REPORTS)/hold_cells_$$stage.txt) || exit 1; \
+	  cat $(REPORTS)/hold_cells_$$stage.txt >> $(REPORTS)/hold_cells.txt; \
+	done
+	cat $(REPORTS)/hold_cells.txt
