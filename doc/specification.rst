@@ -8,8 +8,9 @@ that a divergent wave takes fewer cycles than a full one. The operands live in
 eight register banks of 256 x 64 bits, one quad of one register per row. Each
 shader core carries four slices, sixteen in a GPU.
 
-The block is hardened flat on ASAP7 and closed at 1.0 GHz at the slow corner
-(SS, 0.63 V, 100 C). The ports, registers and ordering rules are in the
+The block is hardened flat on ASAP7 for the slow corner (SS, 0.63 V, 100 C)
+in two speed grades, 1.0 GHz (``albite_eu``) and 1.1 GHz
+(``albite_eu_1100``). The ports, registers and ordering rules are in the
 Albite-EU interface document, which is the reference for verification. This
 document gives the structure, the pipeline, the clocking, the floorplan and the
 budgets that the implementation is held to.
@@ -24,23 +25,30 @@ written for both values.
 Clocks, resets and modes
 ------------------------
 
+The block comes in two speed grades, whose clocks differ only in the
+``core_clk`` period (Speed grades).
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 14 15 15 56
 
    * - Clock
-     - Period
+     - Period, ``albite_eu``
+     - Period, ``albite_eu_1100``
      - Use
    * - ``core_clk``
      - 1.0 ns
+     - 0.909 ns
      - Everything but the register port. Root at the southwest corner.
    * - ``cfg_clk``
      - 4.0 ns
+     - 4.0 ns
      - Register port, CTRL and the cfg side of the counter crossing.
 
-The clocks are asynchronous to each other. Setup uncertainty is 30 ps and hold
-uncertainty 8 ps. Timing is signed off with 5% on-chip variation early and
-late, and 10% on the SRAMs, whose only timing view is typical.
+The clocks are asynchronous to each other. In both grades setup uncertainty is
+30 ps and hold uncertainty 8 ps, and timing is signed off with 5% on-chip
+variation early and late, and 10% on the SRAMs, whose only timing view is
+typical.
 
 .. list-table::
    :header-rows: 1
@@ -49,9 +57,10 @@ late, and 10% on the SRAMs, whose only timing view is typical.
    * - Mode
      - Conditions
    * - ``func``
-     - ``scan_en`` and ``test_mode`` low, clocks at their periods.
+     - ``scan_en`` and ``test_mode`` low, clocks at the grade's periods.
    * - ``shift``
-     - ``scan_en`` and ``test_mode`` high, both clock ports at 5.0 ns.
+     - ``scan_en`` and ``test_mode`` high, both clock ports at 5.0 ns in both
+       grades.
 
 Every functional flip-flop resets synchronously, because the kit's scan
 flip-flops have no asynchronous reset. Each reset pin passes a two-flop
@@ -255,8 +264,9 @@ Once the clock tree is built, each chain keeps its flip-flops and ports and is
 ordered again, one clock leaf at a time, from the latest fast-corner arrival
 to the earliest, with the nearest flip-flop next. A link then never enters a
 leaf clocked more than 2 ps later than the one it leaves, so shift hold needs
-few buffers. The order as built is listed in the scan description
-(``views/albite_eu.scan``).
+few buffers. Each grade has its own tree, so the order as built is listed in
+the grade's scan description (``views/albite_eu.scan`` and
+``views/albite_eu_1100.scan``).
 
 In the ``shift`` mode ``scan_en`` is an input like the scan inputs, with a
 budget of 500 ps against the mean ``core_clk`` arrival, so its setup and hold
@@ -444,7 +454,8 @@ Budgets
      - 350 ps, 80 ps
    * - Worst internal path
      - crossbar and arbiter, under 0.8 ns
-     - 1.0 ns less 30 ps and 5% OCV
+     - 1.0 ns (``albite_eu``) or 0.909 ns (``albite_eu_1100``) less 30 ps
+       and 5% OCV
    * - SLVT share of cells
      - under 25%
      - 35%
@@ -456,6 +467,128 @@ Port budgets count from the mean clock arrival at the registers: 400 ps in and
 out on the west edge, 500 ps on the north edge, and 1.6 ns on ``cfg_clk`` on
 the south edge. The block is one level of the shader core, so its IR-drop
 budget adds to that of the level above.
+
+Speed grades
+------------
+
+Release 1.4 builds the block in two speed grades. ``albite_eu`` runs
+``core_clk`` at 1.0 GHz and is the layout of release 1.3, unchanged.
+``albite_eu_1100`` runs it at 1.1 GHz (909 ps) on a layout of its own. The
+level above picks a grade by the ``core_clk`` frequency at which it runs the
+slice.
+
+Both grades have the function of release 1.3 and its RTL, so the pipeline and
+its cycle counts are the same in both. An isolated instruction of ``k`` beats
+accepted at edge ``A`` has its completion sampled at edge ``A+11+k`` in either
+grade, and only the length of the cycle differs. The grades also share the
+outline, the pins and the abstract, the macros with their places and
+orientation, the 47 spare islands, the sixteen scan chains, and the ports,
+clocks and modes. The clock enters at the southwest corner in both.
+
+Each grade is built separately into its layout, GDS, netlist and SPEF, and
+has its constraints (one SDC for each mode, with the ``core_clk`` period that
+the grade sets), timing models, scan description, sign-off configuration and
+limits file.
+
+The limits of the two grades differ only in the ``core_clk`` period of the
+``func`` mode, which is 0.909 ns in ``albite_eu_1100``. These limits are the
+same in both:
+
+- insertion delay at most 350 ps and skew at most 80 ps over every sink at
+  every corner,
+- no SRAM clock pin earlier than the latest sink less 70 ps,
+- static IR drop at most 3% on each rail, with each macro taken at 3 mW,
+- SLVT at most 35% of the cells,
+- signals on M1 to M7,
+- ``cfg_clk`` at 250 MHz and scan shift at 200 MHz,
+- the outline given in Floorplan.
+
+Beyond the limits, each grade is held to these targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - ``albite_eu``
+     - ``albite_eu_1100``
+   * - SLVT share of cells
+     - 12.40%, release 1.3's target
+     - 35%, the limit
+   * - Hold cells, both modes
+     - at most 1,800
+     - at most 1,800
+   * - Power on the divergent workload at TT
+     - at most 48.0 mW
+     - at most 48.0 mW
+
+The 1.1 GHz grade has no earlier layout to hold its SLVT share to, so its
+target is the limit.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+The budgets below follow from the ``core_clk`` period of each grade, with the
+uncertainty and derates of Clocks, resets and modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 52
+
+   * - Stage
+     - 1.0 GHz
+     - 1.1 GHz
+     - Reason
+   * - Register to register
+     - 970 ps
+     - 879 ps
+     - The period less the 30 ps of setup uncertainty holds the path and the
+       capturing flop's setup, with 5% OCV late on the launch side and early
+       on the capture clock.
+   * - North port, inside the block
+     - 470 ps
+     - 379 ps
+     - The period less 500 ps outside and 30 ps, because the level above's
+       part of a north path is mostly the wire across the shader core, which a
+       faster clock does not shorten.
+   * - West port, inside the block
+     - 570 ps
+     - 479 ps
+     - The period less 400 ps outside and 30 ps, because the port budgets
+       are given in ns and hold in both grades.
+   * - Register port, inside the block
+     - 2,370 ps
+     - 2,370 ps
+     - ``cfg_clk`` keeps 4.0 ns and its 1.6 ns outside in both grades.
+   * - Port registers from the mean clock arrival
+     - 50 ps
+     - 45.45 ps
+     - Sign-off holds every register on a port path within 5% of the period
+       of the mean arrival that the port budgets count from.
+   * - Clock crossings, and reset pins in ``func``
+     - 1,000 ps
+     - 909 ps
+     - One ``core_clk`` period (``set_max_delay`` in the constraints), because
+       each crossing passes a two-flop synchronizer of the receiving clock
+       and the reset pins reach only the first stage of their synchronizers.
+   * - SRAM read, after the macro's 240 ps
+     - 730 ps
+     - 639 ps
+     - The read-data register beside the macro keeps the rest of the period
+       after the derated clock-to-output (Pipeline) and 30 ps of uncertainty.
+   * - Insertion delay, skew
+     - 350 ps, 80 ps
+     - 350 ps, 80 ps
+     - The same in both grades, because the insertion delay is balanced with
+       the sibling slices at the spine whatever the period.
+
+A port's share inside the block is reduced further by the setup time of the
+capturing register and by that register's lead on the mean clock arrival. On
+the release 1.3 tree the fill and read-out registers are clocked 40 to 42 ps
+ahead of the mean, which at 909 ps leaves a north input about 337 ps before
+the setup time. A west input keeps 479 ps less the same terms. An output gains
+its launching register's lead in the same way. Port paths are judged by their
+slack in sign-off, not by a fixed share.
 
 Verification
 ------------
