@@ -236,7 +236,7 @@ $(addprefix signoff-,$(GRADES)): signoff-%:
 	  echo "make signoff-$*: exit status $$status" >> build/signoff-$*.log; exit $$status
 
 signoff-grade: final $(if $(RELEASE_CHANGE),check_base metal-eco patched-synth) views
-	flock build/signoff.lock signoff run signoff/$(SIGNOFF_CONFIG).toml --release -j $(THREADS) > $(BUILD)/signoff.log 2>&1; \
+	flock build/signoff.lock signoff run signoff/$(SIGNOFF_CONFIG).toml --release -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(BUILD)/signoff.log; $(MAKE) --no-print-directory checks; checks=$$?; \
 	  echo "$(GRADE): sign-off exit status $$status, own checks exit status $$checks"; [ $$status -eq 0 ] && [ $$checks -eq 0 ]
 

@@ -44,6 +44,9 @@ grade_backend_threads_albite_eu := 8
 grade_threads_albite_eu_1100 := 4
 grade_backend_threads_albite_eu_1100 := 6
 
+# The whole sign-off runs take turns, so each takes 8 jobs.
+SIGNOFF_JOBS ?= 8
+
 # The record of the release whose layout a grade must rebuild byte for byte
 # (make check_base), where it has one.
 grade_base_record_albite_eu := runs/release-1.3.rst

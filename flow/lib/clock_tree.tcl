@@ -259,6 +259,24 @@ source flow/lib/scan_order.tcl
 estimate_parasitics -placement
 report_corners $build_dir/clock_tree before_repair
 
+# A grade may keep the buffers behind some input ports from repair, which
+# can otherwise remove them and leave the port on logic.
+if {[info exists kept_port_buffers]} {
+  foreach name $kept_port_buffers {
+    set kept 0
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      set cell [sta::db_to_sta [[$iterm getInst] getMaster]]
+      if {[$iterm isInputSignal] && [get_property $cell is_buffer]} {
+        [$iterm getInst] setDoNotTouch 1
+        incr kept
+      }
+    }
+    if {$kept == 0} {
+      error "no buffer behind port $name to keep"
+    }
+  }
+}
+
 repair_design
 report_fanout_tree scan_en
 repair_timing -setup -setup_margin $setup_margin
