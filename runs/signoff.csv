@@ -18,3 +18,22 @@ albite_eu,setup_slack_ns,0.056815
 albite_eu,synth_cells,33625
 albite_eu,timed_endpoints,38053
 albite_eu,wire_length_um,346783
+albite_eu_1100,bench_beat_rate,0.658
+albite_eu_1100,bench_fill_rate,1
+albite_eu_1100,bench_readout_rate,1
+albite_eu_1100,bench_window_end_ns,5596.5
+albite_eu_1100,bench_window_start_ns,2548.9
+albite_eu_1100,bench_writeback_cycles,8
+albite_eu_1100,cell_area_um2,6156.84
+albite_eu_1100,core_area_um2,23299.1
+albite_eu_1100,die_area_um2,24649.3
+albite_eu_1100,excepted_endpoints,276
+albite_eu_1100,exceptions,21
+albite_eu_1100,hold_slack_ns,0.010453
+albite_eu_1100,max_delays_ns,0.909
+albite_eu_1100,period_ns,0.909
+albite_eu_1100,power_mw,45.7001
+albite_eu_1100,setup_slack_ns,0.024842
+albite_eu_1100,synth_cells,34080
+albite_eu_1100,timed_endpoints,38053
+albite_eu_1100,wire_length_um,356936
