@@ -79,10 +79,11 @@ $(BUILD)/final/$(DESIGN).gds: $(STAMPS)/gds
 $(BUILD)/routed.png: $(BUILD)/final/$(DESIGN).odb flow/lib/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/routed_picture.tcl > $(BUILD)/routed_picture.log 2>&1
 
-# the committed picture of the routed block, at the width the README shows
+# the committed picture of the routed block, at the width the README shows,
+# one for each grade (doc/layout.png, doc/layout_1100.png)
 .PHONY: layout-picture
 layout-picture: $(BUILD)/routed.png
-	convert $< -resize 960x doc/layout.png
+	convert $< -resize 960x doc/layout$(patsubst $(DESIGN)%,%,$(GRADE)).png
 
 # A metal-only change on the final layout, named after its script in eco/
 # (make metal-eco METAL_ECO=NAME). The script reconnects spare cells, only

@@ -172,6 +172,43 @@ name in this folder.
      - 0
      - 6,006
 
+   * - `grade-1100-1 <grade-1100-1.rst>`_
+     - cd96760, d1c653b, 1aa7465
+     - five layouts of the 1.1 GHz grade to GDS, flow's timer
+     - +23.3
+     - 0
+     - +10.5
+     - 0
+     - not run
+     - not kept
+   * - `signoff-7 <signoff-7.rst>`_
+     - d1c653b, 7b9954c
+     - whole sign-off of the 1.1 GHz grade, electrical failed
+     - +29.4
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - not kept
+   * - `eco-trial-3 <eco-trial-3.rst>`_
+     - 1aa7465
+     - metal-only trial on the 1.1 GHz grade, ``frozen`` only
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 6,157
+   * - `signoff-8 <signoff-8.rst>`_
+     - 1aa7465, 3b3e5e8
+     - whole sign-off of the 1.1 GHz grade with --record, PASS
+     - +24.8
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 6,157
+
 WNS, TNS and hold of the routed runs are sign-off's, at its worst mode and
 corner. Area is the standard-cell area without taps, filler and decap; the
 core is 23,299 um2 in every run.

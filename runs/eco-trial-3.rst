@@ -1,5 +1,5 @@
 eco-trial-3: the trial metal-only change on the 1.1 GHz grade's layout
-=====================================================================
+======================================================================
 
 The trial of runs eco-trial-1 and eco-trial-2, ``eco/trial_inverter_pair.tcl``,
 puts two spare inverters in series into the data input of

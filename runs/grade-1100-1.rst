@@ -1,5 +1,5 @@
 grade-1100-1: placement and route runs of the 1.1 GHz grade
-==========================================================
+===========================================================
 
 The 1.1 GHz grade (``albite_eu_1100``) is the RTL of release 1.3 laid out
 again with ``core_clk`` at 909 ps, on the outline, pins, macros and spare

@@ -1,5 +1,5 @@
 signoff-7: first whole sign-off of the 1.1 GHz grade, electrical failed
-======================================================================
+=======================================================================
 
 The grade's layout built from commit d1c653b (build 4 of run grade-1100-1),
 with its views committed (commit 7b9954c), was judged by ``signoff run

@@ -1,5 +1,5 @@
 signoff-8: the 1.1 GHz grade, with the record
-============================================
+=============================================
 
 The grade's layout of commit 1aa7465 (build 5 of run grade-1100-1), built by
 ``make gds views GRADE=albite_eu_1100`` with its views committed (commit
