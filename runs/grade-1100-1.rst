@@ -28,6 +28,22 @@ Sign-off's session of the release 1.3 layout (run signoff-6) against a
 An endpoint under 91 ps at 1.0 GHz fails at 909 ps as built, so 166 would
 fail, the lanes' add stage by 34 ps.
 
+The locked testbench
+--------------------
+
+Before any layout, the locked testbench ran on the RTL at the grade's period
+(``signoff run signoff/albite_eu_1100.toml --only design,bench``). All
+twelve runs passed in 57 s, with the cycle counts of the 1.0 GHz grade:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 30 s
+   PASS  bench        16 of 16 items passed, 57 s
+   figures: bench_beat_rate=0.658 bench_window_start_ns=2548.9 bench_window_end_ns=5596.5 bench_writeback_cycles=8 bench_fill_rate=1 bench_readout_rate=1
+
+The change of the ratio of ``core_clk`` to ``cfg_clk`` (909 to 4000 ps)
+failed no run, so no run is listed as a miss of the testbench's own timing.
+
 Build 1: the 1.0 GHz settings at 909 ps
 ---------------------------------------
 
