@@ -26,7 +26,8 @@ are the AND of their register and the synchronized reset of their domain.
    * - ``core_clk``
      - in
      - 1
-     - Core clock, 1.0 GHz. Enters at the southwest corner.
+     - Core clock, 1.0 GHz in ``albite_eu`` and 1.1 GHz (909 ps) in
+       ``albite_eu_1100``. Enters at the southwest corner.
    * - ``core_rst_n``
      - in
      - 1
