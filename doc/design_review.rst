@@ -424,3 +424,144 @@ power-recovery-1 and signoff-6.
 Checked and found sound: the request register as the gate's enable keeps
 every read, merge read, fill and read-out, a core reset behaves as at release
 1.2, and the SRAMs' measured duty puts 48.0 mW within reach.
+
+Release 1.4 review
+------------------
+
+Release 1.4 adds the 1.1 GHz grade ``albite_eu_1100`` beside the 1.0 GHz
+grade ``albite_eu``, which is the release 1.3 layout rebuilt byte for byte.
+The release's plan was reviewed against the requirements and the release 1.3
+implementation, and that review found the first six cases below. The rows
+after them are the grade's own cases. Figures are those of runs
+grade-1100-1 and signoff-8, and of the own checks and reports on the layout
+that run signoff-8 signed off. The grade's first whole sign-off, run
+signoff-7, failed one item outside these cases, because the repair after the
+clock tree at 909 ps had removed the buffer behind ``core_rst_n``. The
+grade's layout now keeps the buffers behind both reset pins from that repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 32 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A share of about 350 ps inside the block for a north input at 909 ps
+       passes the fill and read-out paths, which take 334 and 329 ps inside
+       the block at release 1.3. They fail by 20 and 17 ps all the same,
+       because their capturing registers are clocked 40 to 42 ps ahead of
+       the mean clock arrival that the 500 ps budget counts from.
+     - Serious
+     - Every port path is judged by its slack, and the plan counts the port
+       registers' clock lead. The port budgets stay those of the
+       specification, in ns.
+     - Sign-off's ``slack`` and ``clocks`` checks of the 1.1 GHz grade (run
+       signoff-8), with the fill and read-out slacks in the north port row
+       below
+   * - The own Vt check held every layout to release 1.3's 12.40% SLVT, so a
+       1.1 GHz layout at 13%, well within the specification's 35%, would
+       fail it.
+     - Serious
+     - The check takes the grade's target (``SLVT_TARGET``), 12.40% for
+       ``albite_eu`` and 35.0% for ``albite_eu_1100``.
+     - ``make check_vt_share`` on each grade (9.94% and 8.04%, runs
+       signoff-6 and signoff-8), and the ``slvt_swap`` fault of each grade's
+       configuration
+   * - The testbench and the power workload ran ``core_clk`` at the 1.0 ns of
+       the design description, while sign-off's ``power`` check holds the
+       busiest clock within 1% of the 909 ps in the constraints.
+     - Serious
+     - The grade has its own design description (``design_1100.json``),
+       with ``period_ns`` and ``target_ns`` of ``core_clk`` at 0.909.
+     - The grade's ``bench`` and ``power`` checks (run signoff-8, where
+       the bench applied 0.91 ns)
+   * - The layout faults named the 1.0 GHz build, so in the 1.1 GHz grade's
+       run they would test the other layout, or crash where it is absent.
+     - Minor
+     - Each grade's configuration plants its layout faults in its own build
+       folder and runs the checks with ``GRADE`` set. The RTL faults are
+       shared.
+     - Sign-off's ``faults`` check of each grade (8 of 8 caught in run
+       signoff-8)
+   * - Ordering the chains by clock leaf was already in the flow and gave
+       release 1.3's 581 shift hold cells, so it frees none.
+     - Minor
+     - The 1.1 GHz grade's chains are ordered by each leaf's arrival on the
+       routed tree of the grade's build without the table
+       (``make scan-arrivals``, committed in
+       ``flow/albite_eu_1100/scan_arrivals.tcl``), and hold cells are
+       counted by class from the tree on (``make hold-cells``). The order
+       removed 46 hold cells, 33 of them shift ones (run grade-1100-1), and
+       the grade's layout has 1,650, of which 556 are shift cells (run
+       signoff-8).
+     - The own hold-cell check of each grade (``make check_hold_buffers``,
+       at most 1,800)
+   * - ``make views-commit`` of one grade took the other grade's timing
+       models for stale views and deleted them, which fails sign-off's
+       ``rebuilt`` check.
+     - Minor
+     - A file in the views folder is stale only if its exact name is no
+       grade's view.
+     - Sign-off's ``rebuilt`` check on both grades after both commits (run
+       signoff-8 and the release run)
+   * - The layout's free mode (``scan_en`` left free so that shift paths get
+       hold repair) timed ``scan_en``, an input against ``core_clk``, into
+       the ``cfg_clk`` flops. At 909 ps, which does not divide the 4,000 ps
+       of ``cfg_clk``, the timer paired a ``core_clk`` edge with a
+       ``cfg_clk`` edge 2 ps later (-842 ps after the tree in build 1), and
+       the tree's repair chased paths that no mode of sign-off has.
+     - Serious (for the layout)
+     - Where the ``core_clk`` period does not divide the ``cfg_clk`` period,
+       the free mode gives ``scan_en`` an input delay on each clock and
+       false-paths each clock's delay into the other clock's flops. The
+       constraints of sign-off's modes are unchanged.
+     - The tree's report of build 3 (clean, +21.7 ps setup and +10.0 ps
+       hold), and sign-off's ``slack`` in ``func`` and ``shift``
+   * - North port paths at 909 ps, with their capturing registers clocked
+       ahead of the reference arrival that the input delay counts from.
+     - Serious
+     - Met by synthesis and repair at 909 ps, with the budgets unchanged.
+       Worst setup at SS in ``func`` is +29.6 ps for the fill
+       (``fill_quad[2]`` into ``u_fill.blocked[0][1]``) and +24.8 ps for
+       the read-out (``rdo_req_reg[1]`` into ``u_readout.row_bank[1][4]``),
+       whose registers lead by 41.1 and 41.5 ps with the derates. The lead is
+       read from sign-off's setup report of ``func`` at SS, as the launch
+       clock's arrival at which the input delay starts (241.6 ps) less the
+       capturing register's clock arrival. Sign-off's ``clocks`` check finds
+       every port register within 20.1 ps of the mean arrival at SS in
+       ``func`` (bar 45.45 ps).
+     - Sign-off's ``slack`` and ``clocks`` checks (run signoff-8)
+   * - The lanes' add stage had +56.8 ps at 1.0 GHz and would fail by 34 ps
+       at 909 ps as built.
+     - Serious
+     - Met by synthesis at 909 ps and repair, with 8.04% SLVT and no RTL
+       change. The lanes' worst setup is +30.3 ps, on the add stage
+       (``g_lane[1].u_lane.add_magnitude[30]``).
+     - Sign-off's ``slack`` check (run signoff-8)
+   * - The faster cells that meet setup at 909 ps shorten the hold paths at
+       FF.
+     - Not a fault
+     - None needed. The flow's hold repair leaves +10.5 ps at FF in both
+       ``func`` and ``shift``, with 1,650 hold cells.
+     - Sign-off's ``slack`` check, ``make check_hold_buffers`` (run
+       signoff-8)
+   * - The SRAM clock pins lead the latest sink by up to 59.7 ps at SS (bar
+       70 ps), and the lead takes from the setup of the paths into the SRAM
+       pins at 909 ps.
+     - Not a fault
+     - None needed. The banks' worst setup is +64.6 ps
+       (``g_bank[7].u_bank.request_address[5]``), and the worst at an SRAM
+       input pin +532.7 ps (``wd_in[25]`` of bank 1), an estimate on the
+       typical-only SRAM view. With sign-off's parasitics the SRAM clock pins
+       arrive at 205.0 to 209.8 ps, at most 58.5 ps ahead of the latest sink
+       (``make report_macro_clocks``).
+     - ``make check_clock_tree``, sign-off's ``slack`` check (run signoff-8)
+
+Checked and found sound: the pipeline and the locked testbench's cycle
+counts are the same at 909 ps (write-back in 8 cycles, a beat rate of 0.658
+on the divergent workload, run signoff-8), the abstract is shared byte for
+byte by both grades, the 1.0 GHz grade rebuilds release 1.3's netlist, SPEF
+and GDS (``make check_base``), the register port keeps its budget on
+``cfg_clk``, and insertion delay and skew stay within the limits at 909 ps
+(260.5 and 59.7 ps at SS, run signoff-8).

@@ -2,10 +2,13 @@ Integration notes
 =================
 
 Albite-EU is delivered as one hardened block for the shader core, which places
-four of them. This note gives what the level above needs beyond the interface
-document. Its figures come from the layout of release 1.3, as run signoff-6
-signed it off. The outline, the pins and the supplies are those of the
-earlier releases.
+four of them. It comes in two speed grades, ``albite_eu`` at 1.0 GHz and
+``albite_eu_1100`` at 1.1 GHz. This note gives what the level above needs
+beyond the interface document. Figures of the 1.0 GHz grade come from the
+layout of release 1.3, as run signoff-6 signed it off, and those of the
+1.1 GHz grade from its own layout, as run signoff-8 signed it off. The
+outline, the pins and the supplies are those of the earlier releases in both
+grades.
 
 Views
 -----
@@ -20,31 +23,98 @@ Views
    * - ``albite_eu.lef``
      - ``views/``
      - Abstract with the outline, the pins by edge, and obstructions on M1 to
-       M7. M8 and M9 carry only the supply pins.
+       M7. M8 and M9 carry only the supply pins. It serves both grades.
    * - ``albite_eu_SS.lib``, ``albite_eu_FF.lib``
      - ``views/``
-     - Timing models of the ``func`` mode at SS (0.63 V, 100 C) and FF
-       (0.77 V, 0 C).
+     - Timing models of the 1.0 GHz grade in the ``func`` mode at SS
+       (0.63 V, 100 C) and FF (0.77 V, 0 C).
    * - ``albite_eu_shift_SS.lib``, ``albite_eu_shift_FF.lib``
      - ``views/``
-     - Timing models of the ``shift`` mode at SS and FF.
+     - Timing models of the 1.0 GHz grade in the ``shift`` mode at SS and FF.
+   * - ``albite_eu_1100_SS.lib``, ``albite_eu_1100_FF.lib``
+     - ``views/``
+     - Timing models of the 1.1 GHz grade in the ``func`` mode at SS and FF.
+   * - ``albite_eu_1100_shift_SS.lib``, ``albite_eu_1100_shift_FF.lib``
+     - ``views/``
+     - Timing models of the 1.1 GHz grade in the ``shift`` mode at SS and FF.
    * - ``albite_eu.scan``
      - ``views/``
-     - Scan description: modes, chains and the polarity of every stage.
+     - Scan description of the 1.0 GHz grade: modes, chains and the polarity
+       of every stage.
+   * - ``albite_eu_1100.scan``
+     - ``views/``
+     - Scan description of the 1.1 GHz grade, in the same form.
    * - GDS, netlist, SPEF, SDC
-     - ``build/albite_eu/views/``
+     - ``build/GRADE/views/``
      - Layout with the SRAM macros as instances of the kit's abstracts, final
        netlist with the scan chains, extracted parasitics, and the
-       constraints of the ``func`` and ``shift`` modes.
+       constraints of the ``func`` and ``shift`` modes, for each grade.
 
-``make views`` builds every view from the released layout (the final layout
-after the release's metal-only change) and checks the models
-against the netlist and each other. Each model is written in a session with one
-corner and one mode loaded, from constraints without ``set_driving_cell``.
-``make views-commit`` copies the abstract, the models and the scan description
-into ``views/``, where sign-off checks that they equal the ones just built, and
-renews the pin tables below from the committed abstract. One SPEF serves both
-corners, because the kit has one set of extraction rules.
+``make views`` builds every view of a grade from its released layout (the
+final layout after the release's metal-only change, where there is one) and
+checks the models against the netlist and each other. Each model is written
+in a session with one corner and one mode loaded, from constraints without
+``set_driving_cell``. ``make views-commit`` copies the abstract, the grade's
+models and its scan description into ``views/``, where sign-off checks that
+they equal the ones just built, and renews the pin tables below from the
+committed abstract. One SPEF serves both corners, because the kit has one set
+of extraction rules.
+
+Speed grades
+------------
+
+The level above chooses a grade by the ``core_clk`` frequency at which it
+runs the shader core: ``albite_eu`` for 1.0 GHz, and ``albite_eu_1100`` for
+1.1 GHz (a 909 ps period). Both grades have the same RTL, function and cycle
+counts, and both drop into the same place in the shader core with the same
+abstract, pins, supplies and outline. Each grade has a layout of its own,
+and with it its own GDS, netlist, SPEF, constraints, timing models and scan
+description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - View
+     - ``albite_eu`` (1.0 GHz)
+     - ``albite_eu_1100`` (1.1 GHz)
+   * - Abstract
+     - ``views/albite_eu.lef``
+     - ``views/albite_eu.lef``
+   * - Timing models
+     - ``views/albite_eu_SS.lib``, ``_FF.lib``, ``_shift_SS.lib`` and
+       ``_shift_FF.lib``
+     - ``views/albite_eu_1100_SS.lib``, ``_FF.lib``, ``_shift_SS.lib`` and
+       ``_shift_FF.lib``
+   * - Scan description
+     - ``views/albite_eu.scan``
+     - ``views/albite_eu_1100.scan``
+   * - GDS, netlist, SPEF, SDC
+     - ``build/albite_eu/views/``, from ``make views``
+     - ``build/albite_eu_1100/views/``, from
+       ``make views GRADE=albite_eu_1100``
+   * - Sign-off
+     - ``signoff/albite_eu.toml``, run signoff-6
+     - ``signoff/albite_eu_1100.toml``, run signoff-8
+
+The build of the 1.1 GHz grade reproduces the abstract byte for byte, and
+sign-off of either grade compares its own build with ``views/albite_eu.lef``.
+The files under ``build/GRADE/views/`` have the same names in both grades
+(``albite_eu.gds``, ``albite_eu.v``, ``albite_eu.spef``,
+``albite_eu_func.sdc`` and ``albite_eu_shift.sdc``) and must be taken from
+the folder of the chosen grade. The constraints in ``constraints/`` read the
+``core_clk`` period from the environment variable ``CORE_CLK_PERIOD_PS``.
+Each SDC file that ``make views`` writes sets that variable to the grade's
+period first and can be read on its own. The library names of the models
+carry the grade (``albite_eu_SS`` and ``albite_eu_1100_SS``, for example),
+while the cell is named ``albite_eu`` in both grades and fits the same
+instance.
+
+The grades must not be mixed. The usual case is that all four slices of a
+shader core use one grade's GDS and models. Where slices of both grades are
+placed, each slice is timed with the models of the GDS that it uses. A model
+of one grade does not describe the other grade's layout, because the clock
+tree, the placement and the scan chains differ.
 
 Outline and pins
 ----------------
@@ -314,12 +384,16 @@ Clocks
 the shader core's spine taps it, and ``cfg_clk`` on the south edge. The
 clocks are asynchronous to each other. Inside the block ``core_clk`` drives
 one ``BUFx16f_ASAP7_75t_SL`` at the corner of the logic band, 67 um of M6 and
-M7 away over bank 7, so the spine sees one buffer input and that wire. The
-block's tree is held to an insertion delay of at most 350 ps and a skew of at
-most 80 ps, so that the slices of a shader core balance with each other. The
-figures below are the arrivals of the rising edge at every sink, with the
-constraints' derates, as ``make check_clock_tree`` measures them on the
-layout of release 1.3 (run signoff-6).
+M7 away over bank 7, so the spine sees one buffer input and that wire. In both
+grades the block's tree is held to an insertion delay of at most 350 ps and a
+skew of at most 80 ps, so that the slices of a shader core balance with each
+other. The figures below are the arrivals of the rising edge at every sink,
+with the constraints' derates, as ``make check_clock_tree`` measures them on
+the layout of release 1.3, the 1.0 GHz grade (run signoff-6). The 1.1 GHz
+grade has a tree of its own, built on its own placement to the same limits.
+Measured the same way, its ``core_clk`` arrives between 200.8 and 260.5 ps
+at SS, a skew of 59.7 ps, with the SRAM clock pins between 200.8 and 205.3 ps
+(run signoff-8).
 
 .. list-table::
    :header-rows: 1
@@ -386,8 +460,10 @@ Ports
 
 Input and output budgets are measured from the mean clock arrival at the
 block's registers: 400 ps on the west edge, 500 ps on the north edge, and
-1.6 ns on ``cfg_clk`` on the south edge. Every input is timed with a
-``BUFx2_ASAP7_75t_L`` driver and every output with a 10 fF load.
+1.6 ns on ``cfg_clk`` on the south edge. They are the same in both grades,
+which leaves 91 ps less of each ``core_clk`` port path inside the block at
+1.1 GHz. Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every
+output with a 10 fF load.
 
 The wave scheduler must not send a fill or read-out for a register that an
 accepted, uncompleted instruction reads or writes. The block orders everything
@@ -437,23 +513,58 @@ pin tables above. Inside the block, M1 and M2 rails and M5 and M6 straps at a
 5.4 um pitch carry the supply to the cells, and the SRAMs' M4 pins meet the M5
 straps. The shader core's grid connects to the M9 straps from above.
 
-On the workload of the testbench (``test=workload``) the block takes 43.67 mW
-at TT (0.7 V), 32.31 mW of it in the SRAMs, so each rail carries 62.4 mA on
-average (run signoff-6).
-Static IR drop inside the block, with the supply held ideal at every M9 strap:
+The power of each grade on the workload of the testbench (``test=workload``)
+at TT (0.7 V), with ``core_clk`` at the grade's frequency:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 64
+   :widths: 22 14 16 18 16 14
 
-   * - Rail
+   * - Grade
+     - ``core_clk``
+     - Power
+     - Of it in the SRAMs
+     - Mean current on each rail
+     - Run
+   * - ``albite_eu``
+     - 1.0 GHz
+     - 43.67 mW
+     - 32.31 mW
+     - 62.4 mA
+     - signoff-6
+   * - ``albite_eu_1100``
+     - 1.1 GHz
+     - 45.70 mW
+     - 33.03 mW
+     - 65.3 mA
+     - signoff-8
+
+Static IR drop inside the block, with the supply held ideal at every M9 strap
+(runs signoff-6 and signoff-8):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 22 50
+
+   * - Grade
+     - Rail
      - Worst drop
      - Where
-   * - VDD
+   * - ``albite_eu``
+     - VDD
      - 7.7 mV (1.10%)
      - SRAM of bank 7, at (10.52, 23.33) um
-   * - VSS
+   * - ``albite_eu``
+     - VSS
      - 5.8 mV (0.83%)
+     - SRAM of bank 3, at (169.19, 114.22) um
+   * - ``albite_eu_1100``
+     - VDD
+     - 7.9 mV (1.12%)
+     - SRAM of bank 7, at (10.52, 23.33) um
+   * - ``albite_eu_1100``
+     - VSS
+     - 6.0 mV (0.85%)
      - SRAM of bank 3, at (169.19, 114.22) um
 
 The specification allows 3% on each rail inside the block. The drop of the
@@ -462,15 +573,30 @@ shader core's grid adds to it.
 Timing models
 -------------
 
-The models are written from the final layout with its extracted parasitics
-and propagated clocks, so each arc holds the block's own insertion delay. The
-block's derates are 5% on cells and wires, and 10% on the SRAMs, whose only
-timing view is typical. Each clock's minimum period is that of the block's
-worst internal path (``core_clk`` 950.5 ps in the SS model), with the derates
-and the 30 ps setup uncertainty. The setup and hold
-checks of the inputs include the derates. The clock-to-output delays include
-none (a model written without derates gives the same delays), so the level
-above derates them as its own cells.
+Each grade's models are written from that grade's final layout with its
+extracted parasitics and propagated clocks, so each arc holds the grade's own
+insertion delay. The block's derates are 5% on cells and wires, and 10% on the
+SRAMs, whose only timing view is typical. Each clock's minimum period is that
+of the block's worst internal path, with the derates and the 30 ps setup
+uncertainty. The setup and hold checks of the inputs include the derates.
+The clock-to-output delays include none (a model written without derates
+gives the same delays), so the level above derates them as its own cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Grade
+     - Models (library names)
+     - ``core_clk`` minimum period at SS
+   * - ``albite_eu``
+     - ``albite_eu_SS``, ``albite_eu_FF``, ``albite_eu_shift_SS``,
+       ``albite_eu_shift_FF``
+     - 950.5 ps (run signoff-6)
+   * - ``albite_eu_1100``
+     - ``albite_eu_1100_SS``, ``albite_eu_1100_FF``,
+       ``albite_eu_1100_shift_SS``, ``albite_eu_1100_shift_FF``
+     - 885.3 ps (run signoff-8)
 
 No arc contains a driver or a load of the level above. The arcs start at the
 block's pins and are tables over the transition there and, for outputs, over
@@ -506,16 +632,18 @@ and so did the release 1.0 ``func`` SS model written without the loads.
      - None
      - None.
 
-Every transition index runs from 0 ps to the pin's own limit in the model,
-307 to 320 ps. An output pin's capacitance in the model (0.16 to 0.42 fF) is
-the block's own wire to the port, and it is also the first load index, so a
-pin with nothing attached reads the first column. Each clock-to-output arc has
-a late table and an early one. The early one is the timing group with an
-``sdf_cond``, and a timer reads it for hold and the late one for setup. As
-an example in the release 1.0 SS model, a ``BUFx2_ASAP7_75t_L`` at the level
-above drives the 9.27 fF of ``core_clk`` with 25.1 ps of delay and a 57.8 ps
-transition, which makes the late ``core_clk`` to ``cmp_valid`` arc 460.1 ps
-with 10 fF attached, in place of 450.5 ps for an ideal edge.
+Every transition index runs from 0 ps to the pin's own limit in the model, 307
+to 320 ps in the 1.0 GHz grade's models (run signoff-6) and 297 to 320 ps in
+the 1.1 GHz grade's (run signoff-8). An output pin's capacitance in the model
+(0.16 to 0.42 fF) is the block's own wire to the port, and it is also the
+first load index, so a pin with nothing attached reads the first column. Each
+clock-to-output arc has a late table and an early one. The early one is the
+timing group with an ``sdf_cond``, and a timer reads it for hold and the late
+one for setup. As an example in the release 1.0 SS model, a
+``BUFx2_ASAP7_75t_L`` at the level above drives the 9.27 fF of ``core_clk``
+with 25.1 ps of delay and a 57.8 ps transition, which makes the late
+``core_clk`` to ``cmp_valid`` arc 460.1 ps with 10 fF attached, in place of
+450.5 ps for an ideal edge.
 
 The models leave out:
 
@@ -534,12 +662,60 @@ have arcs from them. ``scan_en`` is not held in ``shift``, so those models
 carry its setup and hold against both clocks, and they time capture
 (``scan_en`` low) at 5 ns as well as shift.
 
+Differences between the grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arcs of the 1.1 GHz grade's models are those of its own layout, with its
+own placement and clock tree, so its clock-to-output and hold arcs differ
+from the 1.0 GHz grade's even on ports whose budget did not change. ``make
+views-release-comparison GRADE=albite_eu_1100`` reads eighteen pins, at least
+one of each interface except the test pins, from the models of release 1.3
+(the 1.0 GHz grade) and from the 1.1 GHz grade's, at a 20 ps transition and a
+10 fF load. The table gives the change from the 1.0 GHz grade to the 1.1 GHz
+grade (run signoff-8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Arc
+     - Change at SS
+     - Change at FF
+   * - Late clock to output of ``core_clk``, ``func``
+     - 94 ps shorter (``rdo_req_ready``) to 7 ps longer (``rdo_data``)
+     - 48 ps shorter (``rdo_req_ready``) to 3 ps longer (``rdo_data``)
+   * - Late clock to output of ``core_clk``, ``shift``
+     - 10 ps shorter (``rdo_req_ready``) to 16 ps longer (``fill_ready``)
+     - 2 ps shorter to 10 ps longer (``fill_ready``)
+   * - Early clock to output of ``core_clk``, both modes
+     - 10 ps shorter (``rdo_req_ready``) to 16 ps longer (``fill_ready``)
+     - 2 ps shorter to 9 ps longer (``fill_ready``)
+   * - Setup of the ``core_clk`` inputs, both modes
+     - 93 ps less (``rdo_req_valid``) to 67 ps more (``iss_valid``)
+     - 45 ps less (``rdo_req_valid``) to 19 ps more (``iss_valid``)
+   * - Hold of the ``core_clk`` inputs, both modes
+     - 15 ps less (``fill_valid``) to 5 ps more (``rdo_ready``)
+     - 9 ps less (``fill_valid``) to 3 ps more (``rdo_ready``)
+   * - Setup of the register port, both modes
+     - 29 ps less (``csr_addr``) to 0.6 ps more (``csr_wdata``)
+     - 15 ps less (``csr_addr``) to under 0.1 ps more
+   * - Hold of the register port, both modes
+     - 1 ps less to 9 ps more (``csr_req``)
+     - 1 ps less to 5 ps more (``csr_req``)
+   * - Clock to ``csr_rdata`` and ``csr_ack``, both modes
+     - 4.2 ps shorter to 1 ps longer
+     - under 2 ps
+
+The level above times each slice with the models of its own grade alone.
+
 Test
 ----
 
-``views/albite_eu.scan`` describes the scan structure in plain text for test
-pattern generation. It is traced by ``make views`` from the final netlist,
-checked against the chain order of the layout, and lists the modes, the scan
+Each grade has a scan description of its own, ``views/albite_eu.scan`` for the
+1.0 GHz grade and ``views/albite_eu_1100.scan`` for the 1.1 GHz grade. It
+describes the scan structure in plain text for test pattern generation. It is
+traced by ``make views`` from the grade's final netlist, checked against the
+chain order of the grade's layout, and lists the modes, the scan
 cells, the clocks and their shift period, the sixteen chains with their ports
 and lengths, and every stage in shift order with its instance. For each stage
 it gives whether the value at ``scan_in`` reaches the flip-flop inverted, and
@@ -557,7 +733,7 @@ flip-flops of the kit have only an inverted output, so every stage inverts.
    * - ``func``
      - 0
      - 0
-     - 1.0 ns and 4.0 ns
+     - 1.0 ns (0.909 ns in ``albite_eu_1100``) and 4.0 ns
    * - Capture
      - 1
      - 0
@@ -574,7 +750,15 @@ high. The tester holds both reset pins high while the chains shift.
 from the mean ``core_clk`` arrival, to every SE pin and clock-gate test
 enable, so the tester may switch it between shift and capture on any cycle.
 Capture at the tester's 5 ns is the ``shift`` mode with ``scan_en`` low, and
-has no model of its own.
+has no model of its own. Shift runs at 200 MHz in both grades.
+
+The two grades' descriptions have the same chain count, ports, clocks and
+lengths, and each chain has the same polarity from ``scan_in`` to
+``scan_out`` in both. The chains of each grade are stitched and ordered on its
+own placement and clock tree, however. The order of the stages differs, and
+the same 7,265 flip-flops are shared out among the chains differently.
+Test patterns are therefore generated for each grade from its own
+description, and the patterns of one grade do not apply to the other.
 
 Spare cells
 -----------
@@ -589,7 +773,10 @@ Albite-EU spare cells and metal-only changes document describes. A fix
 changes the block's GDS, netlist and SPEF, and its timing models where it
 touches a port path. The spares stand where they stood at release 1.2,
 and in release 1.3 all 564 are free (Albite-EU spare island map). The
-revision register's sixteen bits are driven by tie cells of their own
+1.1 GHz grade has the same 47 islands in the same places, and its spares are
+free as well. Its registers are placed differently, and the nearest free
+spares for a given fix can lie in another island than on the 1.0 GHz grade.
+The revision register's sixteen bits are driven by tie cells of their own
 beside the read-data registers, each with a tie cell of the other value
 next to it, so a revision change takes no spare.
 
@@ -696,8 +883,49 @@ testbench committed with each differs from the locked one (8 of the 16
 locked files). At release 1.2 the locked testbench is the one that
 ``make patched`` built from the committed testbench with the change's patch.
 
+Release 1.4
+-----------
+
+Release 1.4 adds the 1.1 GHz grade, ``albite_eu_1100``, beside the 1.0 GHz
+grade. The new grade is the RTL of release 1.3 laid out again with
+``core_clk`` at 909 ps, on the outline, pins, abstract, macros and spare
+islands of the 1.0 GHz grade (Speed grades in the specification). No RTL
+changed, and the function and cycle counts of both grades are those of
+release 1.3. REVISION reads 0x0000_0102 in both grades and does not tell
+them apart.
+
+The 1.0 GHz grade is release 1.3's layout unchanged. Its build reproduces
+the final netlist, SPEF and GDS of release 1.3 byte for byte, which ``make
+check_base`` holds to the digests that the release 1.3 record gives, and its
+committed abstract, timing models and scan description are those of
+release 1.3. A shader core that already uses release 1.3 needs no change to
+keep the 1.0 GHz grade.
+
+The metal-only procedure was tried on the 1.1 GHz grade's layout (run
+eco-trial-3). The trial change put two spare inverters in series into the
+data input of ``u_csr.skipped_count[1]``, was routed again in metal alone,
+and passed sign-off's ``frozen`` check, which found the base layers, the
+clock tree, the pins and the outline unchanged. The trial is not released.
+
+Sign-off's ``lock`` check now also holds ``signoff/albite_eu_1100.limits.toml``,
+the limits of the 1.1 GHz grade, which differ from the 1.0 GHz grade's only
+in the ``core_clk`` period of the ``func`` mode. It held 17 files in run
+signoff-8, where run signoff-6 held 16.
+
+The 1.1 GHz grade passed its whole sign-off in run signoff-8 (SIGNOFF PASS,
+with ``frozen``, ``antenna``, ``levels`` and ``record`` not applicable). Its
+goals held, among them the power goal of 48.0 mW with 45.70 mW, and its
+committed views equal the ones that its build wrote. The grade's first whole
+sign-off, run signoff-7, had failed the ``port_buffers`` item of
+``electrical``, because the repair that follows the clock tree at 909 ps had
+removed the buffer behind ``core_rst_n``. The grade's layout now keeps the
+buffers behind ``core_rst_n`` and ``cfg_rst_n`` from that repair.
+
 Known limits
 ------------
+
+Both grades are signed off (runs signoff-6 and signoff-8). These limits
+apply to both:
 
 - The SRAMs have a typical timing view only. Their delays are derated by 10%,
   twice the derate of the cells, in sign-off and in the models, so paths
@@ -707,5 +935,6 @@ Known limits
   simulation without cell delays, which leaves out glitches.
 - Sign-off's DRC checks a random draw of 51 of the die's 252 windows a
   run. The platform's deck checks every window that the draw left out
-  (``make check_drc_windows``, part of ``make signoff``), so the whole die is
-  checked in each release run, but not all of it by sign-off.
+  (``make check_drc_windows``, part of ``make signoff`` for each grade), so
+  the whole die of each grade is checked in each release run, but not all of
+  it by sign-off.
