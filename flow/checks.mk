@@ -92,8 +92,12 @@ DRC_JOBS ?= 8
 # the die is not required
 DRC_WINDOWS ?=
 
-# The stock rules come from the sign-off runs given, or from this file where
-# none is given. A fault's copy of the project holds no finished sign-off run.
+# The stock rules come from the sign-off runs given and from this file, which
+# lists those of a whole sign-off run, because a run's draw of 51 windows
+# shows only the stock rules that its windows break (the 1.1 GHz grade's
+# release run drew no V1.S.4 marker, and its own windows had 12). A fault's
+# copy of the project holds no finished sign-off run, so it gives the file
+# alone (DRC_STOCK).
 DRC_STOCK ?=
 DRC_STOCK_FILE := tests/cases/drc_stock_rules.txt
 
@@ -101,7 +105,8 @@ check_drc_windows: $(call as_built,$(CHECK_LAYOUT).gds)
 	@mkdir -p $(CHECKS)
 	rm -rf $(CHECKS)/drc_windows
 	$(PYTHON) scripts/check_drc_windows.py $(CHECK_LAYOUT).gds $(DRC_DECK) $(CHECKS)/drc_windows \
-	  $(DRC_FOLDERS) --jobs $(DRC_JOBS) $(if $(DRC_WINDOWS),--only $(DRC_WINDOWS)) $(if $(DRC_STOCK),--stock $(DRC_STOCK)) \
+	  $(DRC_FOLDERS) --jobs $(DRC_JOBS) $(if $(DRC_WINDOWS),--only $(DRC_WINDOWS)) \
+	  $(if $(DRC_STOCK),--stock $(DRC_STOCK),--stock-also $(DRC_STOCK_FILE)) \
 	  > $(CHECKS)/drc_windows.log 2>&1; status=$$?; \
 	  grep -v '^c[0-9]*r[0-9]*: [0-9]* markers, 0 beyond stock' $(CHECKS)/drc_windows.log; $(call passed,$(CHECKS)/drc_windows.log)
 

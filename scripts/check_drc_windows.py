@@ -128,6 +128,9 @@ def main():
     parser.add_argument("--all", action="store_true")
     parser.add_argument("--stock", type=Path,
                         help="file of the stock rules, one a line, in place of those of the sign-off runs")
+    parser.add_argument("--stock-also", type=Path,
+                        help="file of stock rules from a whole sign-off run, added to those of the sign-off runs given, "
+                        "since a draw of windows shows only the stock rules that its windows break")
     parser.add_argument("--only", nargs="*", default=[],
                         help="windows by name, such as c00r00, checked whether drawn or not; the rest is not required")
     arguments = parser.parse_args()
@@ -152,6 +155,14 @@ def main():
             fail(f"{arguments.stock}: no rules")
     else:
         stock = stock_rules(arguments.folders)
+        if arguments.stock_also:
+            if not arguments.stock_also.exists():
+                fail(f"no {arguments.stock_also}")
+            also = {line.split()[0] for line in arguments.stock_also.read_text().splitlines()
+                    if line.strip() and not line.startswith("#")}
+            if not also:
+                fail(f"{arguments.stock_also}: no rules")
+            stock |= also
     tiles = [(column, row) for row in range(grid.rows) for column in range(grid.columns)]
     chosen = tiles if arguments.all else [tile for tile in tiles if tile not in drawn]
     if arguments.only:
@@ -160,7 +171,8 @@ def main():
             fail(f"windows {' '.join(arguments.only)} asked for, {len(chosen)} of them on the die")
     print(f"die: {grid.columns} x {grid.rows} windows of {grid.width:.3f} x {grid.height:.3f} um")
     print(f"drawn by sign-off in {len(arguments.folders)} runs: {len(drawn)} windows; checked here: {len(chosen)}")
-    source = arguments.stock if arguments.stock else "sign-off's markers"
+    source = arguments.stock if arguments.stock else "sign-off's markers" + (
+        f" and {arguments.stock_also}" if arguments.stock_also else "")
     print(f"stock rules, from {source}: {' '.join(sorted(stock))}")
 
     # the deck takes a relative report path from the layout's folder
