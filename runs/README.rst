@@ -209,6 +209,17 @@ name in this folder.
      - 0
      - 6,157
 
+   * - `release-1.4 <release-1.4.rst>`_
+     - 6cd2389, 035ec2d
+     - clean checkout of both grades to whole sign-off with --release, PASS;
+       1.1 GHz DRC window check failed, passed when re-run with its fix
+     - +56.8, +24.8
+     - 0
+     - +10.0, +10.5
+     - 0
+     - 0
+     - 6,006, 6,157
+
 WNS, TNS and hold of the routed runs are sign-off's, at its worst mode and
 corner. Area is the standard-cell area without taps, filler and decap; the
 core is 23,299 um2 in every run.
