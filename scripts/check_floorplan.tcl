@@ -1,9 +1,43 @@
 set design albite_eu
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : $design}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$grade"}]
 set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : "$build_dir/floorplan/$design.def"}]
 set placed_def [expr {[info exists ::env(PLACED_DEF)] ? $::env(PLACED_DEF) : "$build_dir/detail_place/$design.def"}]
 
-source flow/$design/setup.tcl
+# Each configuration's floorplan as the specification gives it, kept here
+# rather than read from the flow's settings, which are checked against it.
+# The speed grades share the block's layout. The portrait derivative has a
+# slot of its own, the block's die with its sides exchanged.
+set block_edges {
+  iss_* west cmp_* west core_rst_n west core_clk west
+  fill_* north rdo_* north
+  csr_* south cfg_clk south cfg_rst_n south scan_* south test_mode south
+}
+set plans [dict create \
+  albite_eu [dict create outline block edges $block_edges] \
+  albite_eu_1100 [dict create outline block edges $block_edges] \
+  albite_eu_portrait [dict create outline slot slot {137.16 179.712} edges $block_edges]]
+if {![dict exists $plans $grade]} {
+  puts "no floorplan rules for configuration $grade, only for [join [dict keys $plans] {, }]"
+  puts "CHECK floorplan FAIL unknown configuration $grade"
+  exit 1
+}
+set plan [dict get $plans $grade]
+
+# settings of the configuration, read as the flow reads them
+set block_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "flow/$design"}]
+set grade_dir [expr {[info exists ::env(GRADE_DIR)] ? $::env(GRADE_DIR) : ($grade eq $design ? "" : "flow/$grade")}]
+proc source_block {file} {
+  set own [expr {$::grade_dir ne "" && [file exists $::grade_dir/$file]}]
+  if {!$own || ![info exists ::replaced_block_files] || $file ni $::replaced_block_files} {
+    uplevel #0 [list source $::block_dir/$file]
+  }
+  if {$own} {
+    uplevel #0 [list source $::grade_dir/$file]
+  }
+}
+source_block setup.tcl
+puts "configuration: $grade, settings of $block_dir[expr {$grade_dir eq "" ? "" : " and $grade_dir"}]"
 
 set passed 0
 set failed 0
@@ -55,14 +89,60 @@ set die [$block getDieArea]
 
 # outline
 
-check aspect_setting [expr {$aspect_ratio == 1.3}] "the flow asks for $aspect_ratio:1"
-# The core height is an odd multiple of 1.08 um, 2.16 um apart, so 1.3:1 is met
-# by the nearest such height to that of an exact 1.3:1 rectangle of the same area.
-set aspect [expr {$core_width / $core_height}]
-set exact_height [expr {sqrt($core_width * $core_height / 1.3)}]
-check aspect [expr {abs($core_height - $exact_height) <= 1.081}] \
-  [format "core %.2f x %.2f um, %.3f:1; height %.2f um against %.2f um at 1.3:1, within half a step of 2.16 um" \
-    $core_width $core_height $aspect $core_height $exact_height]
+switch [dict get $plan outline] {
+  block {
+    check aspect_setting [expr {$aspect_ratio == 1.3}] "the flow asks for $aspect_ratio:1"
+    # The core height is an odd multiple of 1.08 um, 2.16 um apart, so 1.3:1 is met
+    # by the nearest such height to that of an exact 1.3:1 rectangle of the same area.
+    set aspect [expr {$core_width / $core_height}]
+    set exact_height [expr {sqrt($core_width * $core_height / 1.3)}]
+    check aspect [expr {abs($core_height - $exact_height) <= 1.081}] \
+      [format "core %.2f x %.2f um, %.3f:1; height %.2f um against %.2f um at 1.3:1, within half a step of 2.16 um" \
+        $core_width $core_height $aspect $core_height $exact_height]
+  }
+  slot {
+    check aspect_setting [expr {abs($aspect_ratio * 1.3 - 1.0) < 1e-6}] \
+      [format "the flow asks for 1:%.4g" [expr {1.0 / $aspect_ratio}]]
+
+    lassign [dict get $plan slot] slot_width slot_height
+    set dbu [$block getDbUnitsPerMicron]
+    set die_width [microns [$die dx]]
+    set die_height [microns [$die dy]]
+    check slot [expr {[$die dx] == round($slot_width * $dbu) && [$die dy] == round($slot_height * $dbu)}] \
+      [format "die %.3f x %.3f um, the slot is %.3f x %.3f um" $die_width $die_height $slot_width $slot_height]
+
+    # The slot's width is the block's die height, which steps by 2.16 um with
+    # the block's core, so 1:1.3 is met by the nearest step to the width of
+    # an exact 1:1.3 rectangle of the same area. The core is not held to it,
+    # because its north margin is narrower than the others.
+    set exact_width [expr {sqrt($die_width * $die_height / 1.3)}]
+    check aspect [expr {abs($die_width - $exact_width) <= 1.081}] \
+      [format "die %.2f x %.2f um, 1:%.3f; width %.2f um against %.2f um at 1:1.3, within half a step of 2.16 um" \
+        $die_width $die_height [expr {$die_height / $die_width}] $die_width $exact_width]
+
+    # whole sites and rows from the die's corner
+    set site_step [expr {round(0.054 * $dbu)}]
+    set row_step [expr {round(0.27 * $dbu)}]
+    set core_x [expr {[$core xMin] - [$die xMin]}]
+    set core_y [expr {[$core yMin] - [$die yMin]}]
+    set on_grid [expr {$core_x % $site_step == 0 && [$core dx] % $site_step == 0 &&
+                       $core_y % $row_step == 0 && [$core dy] % $row_step == 0}]
+    set inside [expr {[$core xMin] >= [$die xMin] && [$core yMin] >= [$die yMin] &&
+                      [$core xMax] <= [$die xMax] && [$core yMax] <= [$die yMax]}]
+    check core_grid [expr {$on_grid && $inside}] \
+      [format "core %.3f x %.3f um at (%.3f, %.3f), %.2f sites of 0.054 um by %.2f rows of 0.27 um, %s the die" \
+        $core_width $core_height [microns $core_x] [microns $core_y] \
+        [expr {double([$core dx]) / $site_step}] [expr {double([$core dy]) / $row_step}] \
+        [expr {$inside ? "inside" : "not inside"}]]
+
+    # The north row of banks keeps its M4 pins on track only when the core
+    # height is an odd multiple of 1.08 um.
+    set height_step [expr {round(1.08 * $dbu)}]
+    check core_height [expr {[$core dy] % $height_step == 0 && ([$core dy] / $height_step) % 2 == 1}] \
+      [format "core height %.3f um, %.3f times 1.08 um, an odd multiple expected" \
+        $core_height [expr {double([$core dy]) / $height_step}]]
+  }
+}
 
 # Utilization counts standard cells, taps and macros of the floorplan's
 # netlist, which the flow sizes with scan flops already swapped in.
@@ -159,11 +239,7 @@ foreach inst $macros {
 
 # pins
 
-set planned_edges {
-  iss_* west cmp_* west core_rst_n west core_clk west
-  fill_* north rdo_* north
-  csr_* south cfg_clk south cfg_rst_n south scan_* south test_mode south
-}
+set planned_edges [dict get $plan edges]
 
 proc pin_edge {bterm} {
   set box [$bterm getBBox]
@@ -398,7 +474,7 @@ check scan_enable [expr {$unenabled == 0}] "$unenabled scan flops whose SE is no
 
 # spare islands
 
-source flow/$design/spares.tcl
+source_block spares.tcl
 set island_set [dict create tie $spare_tie_cell]
 foreach {kind cell count} $spare_set {
   for {set index 1} {$index <= $count} {incr index} {
