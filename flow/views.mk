@@ -3,12 +3,16 @@ VIEWS_SCRATCH := $(BUILD)/views_scratch
 FINAL := $(JUDGED_DIR)/$(DESIGN)
 TIMING_VIEWS := SS FF shift_SS shift_FF
 
-# Every grade has the block's one abstract, and timing models and a scan
-# description named after the grade.
-grade_views = $(DESIGN).lef $(foreach view,$(TIMING_VIEWS),$(1)_$(view).lib) $(1).scan
+# Each configuration's abstract is named after its master (the block's for
+# both speed grades, which share it), and its timing models and scan
+# description after the configuration. The derivative's views carry its own
+# master name in the abstract, the models, the netlist, the SPEF and the
+# GDS top structure.
+grade_master = $(or $(grade_master_$(1)),$(DESIGN))
+grade_views = $(call grade_master,$(1)).lef $(foreach view,$(TIMING_VIEWS),$(1)_$(view).lib) $(1).scan
 COMMITTED_VIEWS := $(call grade_views,$(GRADE))
-ALL_GRADE_VIEWS := $(sort $(foreach grade,$(GRADES),$(call grade_views,$(grade))))
-VIEW_FILES := $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(addprefix $(VIEWS)/$(DESIGN),.v .spef _func.sdc _shift.sdc .gds)
+ALL_GRADE_VIEWS := $(sort $(foreach grade,$(CONFIGS),$(call grade_views,$(grade))))
+VIEW_FILES := $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(addprefix $(VIEWS)/$(MASTER),.v .spef _func.sdc _shift.sdc .gds)
 
 .PHONY: views views-commit pin-table check_views views-driver-comparison
 
@@ -30,7 +34,7 @@ define timing_view
 	mv $(VIEWS)/log $(VIEWS)/$(3).log
 endef
 
-$(VIEWS)/$(GRADE)_SS.lib $(VIEWS)/$(DESIGN).lef &: $(STAMPS)/views
+$(VIEWS)/$(GRADE)_SS.lib $(VIEWS)/$(MASTER).lef &: $(STAMPS)/views
 	$(call timing_view,slow,func,SS)
 
 $(VIEWS)/$(GRADE)_FF.lib: $(STAMPS)/views | $(VIEWS)/$(GRADE)_SS.lib
@@ -44,12 +48,23 @@ $(VIEWS)/$(GRADE)_shift_FF.lib: $(STAMPS)/views | $(VIEWS)/$(GRADE)_shift_SS.lib
 	$(call timing_view,fast,shift,shift_FF)
 
 # The kit has one set of extraction rules, so one SPEF serves both corners.
+# A master of another name than the block's is renamed in each.
+ifeq ($(MASTER),$(DESIGN))
 $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds: $(VIEWS)/$(DESIGN)%: $(FINAL)%
 	@mkdir -p $(VIEWS)
 	cp $< $@
+else
+$(VIEWS)/$(MASTER).v $(VIEWS)/$(MASTER).spef: $(VIEWS)/$(MASTER)%: $(FINAL)% scripts/rename_master.py
+	@mkdir -p $(VIEWS)
+	$(PYTHON) scripts/rename_master.py $< $@ $(DESIGN) $(MASTER)
+
+$(VIEWS)/$(MASTER).gds: $(FINAL).gds scripts/rename_master.py
+	@mkdir -p $(VIEWS)
+	$(PYTHON) scripts/rename_master.py $< $@ $(DESIGN) $(MASTER)
+endif
 
 # the grade's constraints, with the core_clk period that they read set first
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(GRADE_DESIGN)
+$(VIEWS)/$(MASTER)_func.sdc $(VIEWS)/$(MASTER)_shift.sdc: $(VIEWS)/$(MASTER)_%.sdc: constraints/$(DESIGN)_%.sdc $(GRADE_DESIGN)
 	@mkdir -p $(VIEWS)
 	{ echo "# the $(GRADE) grade: core_clk at $(CORE_CLK_PERIOD_PS) ps, from $(GRADE_DESIGN)"; \
 	  echo "set ::env(CORE_CLK_PERIOD_PS) $(CORE_CLK_PERIOD_PS)"; cat $<; } > $@
@@ -68,7 +83,7 @@ model_group = $(1) $(foreach corner,SS FF,$(VIEWS)/$(GRADE)_$(2)$(corner).lib $(
 # mode's slow clock-to-output and minimum period against the fast one's
 define views_check
 	@rm -f $(VIEWS)/check.log
-	tclsh flow/lib/views_check.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v \
+	tclsh flow/lib/views_check.tcl $(VIEWS)/$(MASTER).lef $(VIEWS)/$(MASTER).v \
 	  $(call model_group,func,) $(call model_group,shift,shift_) > $(VIEWS)/check.log.new 2>&1; status=$$?; \
 	  cat $(VIEWS)/check.log.new; [ $$status -eq 0 ] && tail -n 1 $(VIEWS)/check.log.new | grep -q '^CHECK views PASS$$' \
 	  && mv $(VIEWS)/check.log.new $(VIEWS)/check.log
@@ -82,9 +97,10 @@ check_views: $(call as_built,$(VIEW_FILES))
 
 # The abstract, the timing models and the scan description are committed in
 # views/, where sign-off compares them with the ones just built. The pin
-# table of the integration notes is renewed from the committed abstract. A
-# file in views/ that is no view of any grade by its exact name is stale,
-# so that committing one grade's views leaves the other's in place.
+# table of the integration notes is renewed from the speed grades' committed
+# abstract. A file in views/ that is no view of any configuration by its
+# exact name is stale, so that committing one configuration's views leaves
+# the others' in place.
 STALE_VIEWS = $(filter-out $(addprefix views/,$(ALL_GRADE_VIEWS)),$(wildcard views/*))
 
 views-commit: views

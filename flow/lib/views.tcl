@@ -54,10 +54,11 @@ if {[info exists ::env(VIEW_DIR)]} {
   set views_dir $::env(VIEW_DIR)
 }
 file mkdir $views_dir
-# the models are named after the speed grade, their cell after the block
+# the models are named after the configuration, their cell after the master
 set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : $design}]
+set master [expr {[info exists ::env(MASTER)] ? $::env(MASTER) : $design}]
 set liberty_file $views_dir/${grade}_$view_name.lib
-write_timing_model -library_name ${grade}_$view_name -cell_name $design $liberty_file
+write_timing_model -library_name ${grade}_$view_name -cell_name $master $liberty_file
 mark_generated $liberty_file "/* $generated_note */"
 write_sdc $::env(VIEW_SCRATCH)/${grade}_${view_name}_read.sdc
 
@@ -80,7 +81,7 @@ if {$mode eq "func" && $corner eq "slow"} {
   }
 
   set input [open $abstract]
-  set output [open $views_dir/$design.lef w]
+  set output [open $views_dir/$master.lef w]
   set in_obstruction 0
   set kept 1
   while {[gets $input line] >= 0} {
@@ -92,12 +93,15 @@ if {$mode eq "func" && $corner eq "slow"} {
     } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
       set kept [expr {$layer in $obstruction_layers}]
     }
+    if {$master ne $design} {
+      regsub "^(MACRO|END) $design\\s*\$" $line "\\1 $master" line
+    }
     if {$kept} {
       puts $output $line
     }
   }
   close $input
   close $output
-  mark_generated $views_dir/$design.lef "# $generated_note"
+  mark_generated $views_dir/$master.lef "# $generated_note"
   puts "abstract: obstructions kept on $obstruction_layers"
 }

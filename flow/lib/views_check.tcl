@@ -32,7 +32,7 @@ proc expand {name msb lsb} {
 }
 
 # netlist ports
-set design $::env(DESIGN)
+set design [expr {[info exists ::env(MASTER)] ? $::env(MASTER) : $::env(DESIGN)}]
 set text [read_file $netlist_file]
 set start [string first "module $design (" $text]
 set end [string first "\nendmodule" $text $start]
