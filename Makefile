@@ -60,14 +60,21 @@ LAYOUT_SETTINGS := $(TOOL_VERSIONS) threads $(THREADS) $(LAYOUT_MODE) core_clk $
 
 .DELETE_ON_ERROR:
 # CI runs the function checks once, and the flow through placement,
-# equivalence and early sign-off for each grade (STEP@GRADE); a grade other
-# than the first also runs its testbench at its own period.
+# equivalence, early sign-off and the floorplan check for each configuration
+# (STEP@GRADE); a speed grade other than the first also runs its testbench
+# at its own period. The function group and each configuration's group run
+# side by side, their steps in turn, within the machine's 15 cores: 4
+# threads for each configuration and 3 for the function group.
 CI_GRADE_STEPS := ci-flow ci-equivalence ci-early ci-floorplan
-CI_STEPS := ci-function ci-cases test-assertions $(if $(RELEASE_CHANGE),ci-change) \
-  $(foreach grade,$(GRADES),$(addsuffix @$(grade),$(if $(filter-out $(firstword $(GRADES)),$(grade)),ci-bench) $(CI_GRADE_STEPS)))
+CI_FUNCTION_STEPS := ci-function ci-cases test-assertions check_design_descriptions $(if $(RELEASE_CHANGE),ci-change)
+CI_FUNCTION_THREADS := 3
+ci_grade_steps = $(addsuffix @$(1),$(if $(filter $(1),$(filter-out $(firstword $(GRADES)),$(GRADES))),ci-bench) $(CI_GRADE_STEPS))
+CI_GROUPS := function:$(subst $(space),$(comma),$(strip $(CI_FUNCTION_STEPS))) \
+  $(foreach grade,$(CONFIGS),$(grade):$(subst $(space),$(comma),$(call ci_grade_steps,$(grade))))
 
 .PHONY: all synth outline pin-places floorplan grid place report check equivalence ci ci-function ci-cases ci-bench \
-  $(CI_GRADE_STEPS) ci-change test-lane test-lanes4 final signoff signoff-grade $(addprefix signoff-,$(GRADES)) clean FORCE
+  $(CI_GRADE_STEPS) ci-change check_design_descriptions test-lane test-lanes4 final signoff signoff-grade \
+  $(addprefix signoff-,$(CONFIGS)) $(addprefix built-,$(CONFIGS)) clean FORCE
 
 all: report final views
 
@@ -94,12 +101,14 @@ $(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth
 # The outline is sized once from the synthesized netlist and committed, since
 # it is frozen at RTL freeze. No other target rewrites it.
 outline: $(BUILD)/synth/$(DESIGN).v
+	$(if $(GRADE_DIR),$(error the block's outline is written from the block's build only (GRADE=$(DESIGN))))
 	$(size_outline)
 
 # The pins are frozen at the places that the abstract of release 1.2 gives
 # them. The table is committed, and written again only by this target.
 PIN_SOURCE_COMMIT := a3cec9e
 pin-places:
+	$(if $(GRADE_DIR),$(error the block's pin table is written for the block only (GRADE=$(DESIGN))))
 	@mkdir -p build
 	git show $(PIN_SOURCE_COMMIT):views/$(DESIGN).lef > build/pin_source.lef
 	$(PYTHON) scripts/pin_places.py build/pin_source.lef \
@@ -153,16 +162,34 @@ check: $(BUILD)/detail_place/$(DESIGN).odb
 equivalence: $(BUILD)/detail_place/$(DESIGN).odb
 	$(call equivalence,$(BUILD)/detail_place/$(DESIGN).v,$(BUILD)/synth,$(realpath $(BUILD))/equivalence)
 
-# continuous integration: each step runs even when an earlier one fails
+# continuous integration: each step runs even when an earlier one fails, and
+# each group's log is build/ci/GROUP.log
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  case $$step in *@*) arguments="GRADE=$${step#*@} $${step%@*}" ;; *) arguments=$$step ;; esac; \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$arguments; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	@mkdir -p build/ci
+	@for group in $(CI_GROUPS); do \
+	  name=$${group%%:*}; steps=$$(echo $${group#*:} | tr , ' '); \
+	  threads=$$([ $$name = function ] && echo "THREADS=$(CI_FUNCTION_THREADS)"); \
+	  ( passed=0; failed=0; \
+	    for step in $$steps; do \
+	      case $$step in *@*) arguments="GRADE=$${step#*@} $${step%@*}" ;; *) arguments="$$threads $$step" ;; esac; \
+	      echo "ci: $$step"; \
+	      if $(MAKE) --no-print-directory $$arguments; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	    done; echo "$$passed $$failed" > build/ci/$$name.count ) > build/ci/$$name.log 2>&1 & \
+	done; wait; \
+	passed=0; failed=0; \
+	for group in $(CI_GROUPS); do \
+	  name=$${group%%:*}; echo "ci: group $$name"; cat build/ci/$$name.log; \
+	  read group_passed group_failed < build/ci/$$name.count || { echo "ci: group $$name gave no count"; group_passed=0; group_failed=1; }; \
+	  passed=$$((passed + group_passed)); failed=$$((failed + group_failed)); \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# every configuration's design description equals the block's but for core_clk
+CONFIG_DESIGNS := $(filter-out design.json,$(sort $(foreach grade,$(CONFIGS),$(grade_design_$(grade)))))
+
+check_design_descriptions:
+	$(PYTHON) scripts/check_design_descriptions.py design.json $(CONFIG_DESIGNS)
 
 ci-function:
 	signoff run signoff/$(GRADE).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/function
@@ -221,19 +248,29 @@ test-lane test-lanes4: | build/tests
 # the judged layout with the release bars and the project's own checks
 final: gds routed_picture
 
-# Every grade is built, signed off with the release bars and given the own
-# checks, the grades side by side, each at its pinned thread counts. The
-# whole sign-off runs take turns (build/signoff.lock), so that only one runs
-# at a time. Each grade's log is build/signoff-GRADE.log.
+# Every configuration is built, signed off with the release bars and given
+# the own checks, each at its pinned thread counts: the two speed grades side
+# by side, and the derivative once the 1.0 GHz grade's build has ended, so
+# that the builds stay within the machine's cores. The whole sign-off runs
+# take turns (build/signoff.lock), so that only one runs at a time. Each
+# configuration's log is build/signoff-GRADE.log, and the 1.0 GHz grade's
+# build log build/built-albite_eu.log.
 signoff:
 	@mkdir -p build
-	$(MAKE) --no-print-directory -j $(words $(GRADES)) $(addprefix signoff-,$(GRADES)); status=$$?; \
-	  for grade in $(GRADES); do echo "$$grade:"; tail -n 3 build/signoff-$$grade.log; done; exit $$status
+	$(MAKE) --no-print-directory -j $(words $(CONFIGS)) $(addprefix signoff-,$(CONFIGS)); status=$$?; \
+	  for grade in $(CONFIGS); do echo "$$grade:"; tail -n 3 build/signoff-$$grade.log; done; exit $$status
 
-$(addprefix signoff-,$(GRADES)): signoff-%:
+$(addprefix signoff-,$(CONFIGS)): signoff-%:
 	@mkdir -p build
 	$(MAKE) --no-print-directory -j1 GRADE=$* signoff-grade > build/signoff-$*.log 2>&1; status=$$?; \
 	  echo "make signoff-$*: exit status $$status" >> build/signoff-$*.log; exit $$status
+
+$(addprefix built-,$(CONFIGS)): built-%:
+	@mkdir -p build
+	$(MAKE) --no-print-directory -j1 GRADE=$* final views > build/built-$*.log 2>&1; status=$$?; \
+	  echo "make built-$*: exit status $$status" >> build/built-$*.log; exit $$status
+
+signoff-$(firstword $(GRADES)) $(addprefix signoff-,$(DERIVATIVES)): built-$(firstword $(GRADES))
 
 signoff-grade: final $(if $(RELEASE_CHANGE),check_base metal-eco patched-synth) views
 	flock build/signoff.lock signoff run signoff/$(SIGNOFF_CONFIG).toml --release -j $(SIGNOFF_JOBS) > $(BUILD)/signoff.log 2>&1; \

@@ -140,11 +140,12 @@ scan-arrivals: $(call as_built,$(BUILD)/final/$(DESIGN).odb)
 
 # The committed map of the spare islands of the released layout, as a table
 # and a picture, with the spares that its change takes marked and the free
-# ones counted by island and kind
+# ones counted by island and kind. The speed grades share the block's map;
+# the derivative's has its name as a suffix.
 .PHONY: spare-map
 spare-map: $(call as_built,$(JUDGED_DIR)/$(DESIGN).def) scripts/spare_map.py
 	$(PYTHON) scripts/spare_map.py $(JUDGED_DIR)/$(DESIGN).def $(call setting,spare_prefix) \
-	  doc/spare_islands.rst doc/spare_islands.png $(addprefix --lef ,$(call setting,cell_lefs) $(call setting,macro_lefs)) \
+	  doc/spare_islands$(patsubst $(DESIGN)%,%,$(GRADE)).rst doc/spare_islands$(patsubst $(DESIGN)%,%,$(GRADE)).png $(addprefix --lef ,$(call setting,cell_lefs) $(call setting,macro_lefs)) \
 	  $(if $(RELEASE_CHANGE),--taken eco/$(RELEASE_CHANGE).spares)
 
 # What a metal-only change alters against the final layout: connections,

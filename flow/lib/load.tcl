@@ -1,12 +1,17 @@
 set block_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "flow/$::env(DESIGN)"}]
 
-# A speed grade other than the block's first keeps the settings in which it
-# differs in a folder of its own (GRADE_DIR), each file read after the
-# block's file of the same name.
+# A configuration other than the block's first (a speed grade, or the
+# portrait derivative) keeps the settings in which it differs in a folder of
+# its own (GRADE_DIR), each file read after the block's file of the same
+# name. A file that the configuration's setup.tcl lists in
+# replaced_block_files is read in place of the block's.
 set grade_dir [expr {[info exists ::env(GRADE_DIR)] ? $::env(GRADE_DIR) : ""}]
 proc source_block {file} {
-  uplevel #0 [list source $::block_dir/$file]
-  if {$::grade_dir ne "" && [file exists $::grade_dir/$file]} {
+  set own [expr {$::grade_dir ne "" && [file exists $::grade_dir/$file]}]
+  if {!$own || ![info exists ::replaced_block_files] || $file ni $::replaced_block_files} {
+    uplevel #0 [list source $::block_dir/$file]
+  }
+  if {$own} {
     uplevel #0 [list source $::grade_dir/$file]
   }
 }
