@@ -90,6 +90,14 @@ unit-slack:
 	$(PYTHON) scripts/report_unit_slack.py $(UNIT_TABLE) --margin $(UNIT_MARGIN) --label "$(GRADE), $(UNIT_STAGE), func SS" \
 	  > $(REPORTS)/unit_slack_$(UNIT_STAGE).txt; status=$$?; cat $(REPORTS)/unit_slack_$(UNIT_STAGE).txt; exit $$status
 
+# The worst read-crossbar and write-back paths of each bank at a layout
+# stage (UNIT_STAGE), for comparing floorplans.
+.PHONY: bank-paths
+bank-paths:
+	@mkdir -p $(REPORTS)
+	$(call layout,bank_paths,$(REPORT_MODE) BANK_STAGE=$(UNIT_STAGE) BANK_OUT=$(REPORTS)/bank_paths_$(UNIT_STAGE).txt)
+	cat $(REPORTS)/bank_paths_$(UNIT_STAGE).txt
+
 # Hold cells of every layout stage from the clock tree on, by class, from
 # their connections alone (the functional ones in front of an SRAM counted
 # apart). Placement has none, since hold is first repaired after the tree.
