@@ -1,5 +1,5 @@
 # The portrait slot's outline, derived by hand from the block's (the
-# specification, section "The portrait derivative"). The frozen netlist
+# specification, section "Portrait derivative"). The frozen netlist
 # takes 11,172.3 um2 with its scan flops, taps and macros (make outline's
 # count, as in the block's outline). The core keeps the block's 132.84 um
 # as its width (2,460 sites) and takes the tallest height that fits the
