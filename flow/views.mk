@@ -63,10 +63,10 @@ $(VIEWS)/$(MASTER).gds: $(FINAL).gds scripts/rename_master.py
 	$(PYTHON) scripts/rename_master.py $< $@ $(DESIGN) $(MASTER)
 endif
 
-# the grade's constraints, with the core_clk period that they read set first
+# the configuration's constraints, with the core_clk period that they read set first
 $(VIEWS)/$(MASTER)_func.sdc $(VIEWS)/$(MASTER)_shift.sdc: $(VIEWS)/$(MASTER)_%.sdc: constraints/$(DESIGN)_%.sdc $(GRADE_DESIGN)
 	@mkdir -p $(VIEWS)
-	{ echo "# the $(GRADE) grade: core_clk at $(CORE_CLK_PERIOD_PS) ps, from $(GRADE_DESIGN)"; \
+	{ echo "# the $(GRADE) configuration: core_clk at $(CORE_CLK_PERIOD_PS) ps, from $(GRADE_DESIGN)"; \
 	  echo "set ::env(CORE_CLK_PERIOD_PS) $(CORE_CLK_PERIOD_PS)"; cat $<; } > $@
 
 # The chains are traced through the final netlist, since the layout may
@@ -109,8 +109,12 @@ views-commit: views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 	$(MAKE) --no-print-directory pin-table
 
+# one set of tables for the speed grades' abstract and one for each
+# derivative's, each between markers that name its abstract
+DERIVATIVE_ABSTRACTS = $(wildcard $(foreach grade,$(DERIVATIVES),views/$(call grade_master,$(grade)).lef))
+
 pin-table: views/$(DESIGN).lef flow/lib/pin_table.tcl
-	tclsh flow/lib/pin_table.tcl $< doc/integration.rst
+	for abstract in $< $(DERIVATIVE_ABSTRACTS); do tclsh flow/lib/pin_table.tcl $$abstract doc/integration.rst || exit 1; done
 
 # Models written from the constraints as they stand, with the inputs' driving
 # cells, against the flow's own. They show what the driver adds to each arc

@@ -94,7 +94,7 @@ if {$mode eq "func" && $corner eq "slow"} {
       set kept [expr {$layer in $obstruction_layers}]
     }
     if {$master ne $design} {
-      regsub "^(MACRO|END) $design\\s*\$" $line "\\1 $master" line
+      regsub "^(\\s*)(MACRO|END|FOREIGN) ${design}(\\s|\$)" $line "\\1\\2 $master\\3" line
     }
     if {$kept} {
       puts $output $line

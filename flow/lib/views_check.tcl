@@ -69,13 +69,17 @@ set macro {}
 set pins {}
 set obstructions {}
 set section {}
+unset -nocomplain foreign
 foreach line [split [read_file $lef_file] \n] {
   set words [regexp -all -inline {[^\s;]+} $line]
   set keyword [lindex $words 0]
   switch -- $keyword {
-    "" - "#" - VERSION - BUSBITCHARS - DIVIDERCHAR - UNITS - DATABASE - FOREIGN - CLASS - PORT {}
+    "" - "#" - VERSION - BUSBITCHARS - DIVIDERCHAR - UNITS - DATABASE - CLASS - PORT {}
     MACRO {
       set macro [lindex $words 1]
+    }
+    FOREIGN {
+      set foreign [lindex $words 1]
     }
     SIZE {
       set size [list [lindex $words 1] [lindex $words 3]]
@@ -116,6 +120,11 @@ foreach line [split [read_file $lef_file] \n] {
 }
 if {$macro ne $design || [llength $size] != 2} {
   error "$lef_file: no macro $design with a size"
+}
+
+# the GDS structure that the abstract stands for carries the master's name
+if {![info exists foreign] || $foreign ne $design} {
+  error "$lef_file: macro $design stands for GDS structure [expr {[info exists foreign] ? $foreign : {(none)}}]"
 }
 lassign $size width height
 
