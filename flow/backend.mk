@@ -146,7 +146,7 @@ scan-arrivals: $(call as_built,$(BUILD)/final/$(DESIGN).odb)
 spare-map: $(call as_built,$(JUDGED_DIR)/$(DESIGN).def) scripts/spare_map.py
 	$(PYTHON) scripts/spare_map.py $(JUDGED_DIR)/$(DESIGN).def $(call setting,spare_prefix) \
 	  doc/spare_islands$(patsubst $(DESIGN)%,%,$(GRADE)).rst doc/spare_islands$(patsubst $(DESIGN)%,%,$(GRADE)).png $(addprefix --lef ,$(call setting,cell_lefs) $(call setting,macro_lefs)) \
-	  $(if $(RELEASE_CHANGE),--taken eco/$(RELEASE_CHANGE).spares)
+	  $(if $(RELEASE_CHANGE),--taken eco/$(RELEASE_CHANGE).spares) $(if $(filter $(GRADE),$(DERIVATIVES)),--title "Albite-EU spare island map of $(GRADE)")
 
 # What a metal-only change alters against the final layout: connections,
 # wires, cells, and the GDS layers, which name the masks that it needs, then
