@@ -37,3 +37,22 @@ albite_eu_1100,setup_slack_ns,0.024842
 albite_eu_1100,synth_cells,34080
 albite_eu_1100,timed_endpoints,38053
 albite_eu_1100,wire_length_um,356936
+albite_eu_portrait,bench_beat_rate,0.658
+albite_eu_portrait,bench_fill_rate,1
+albite_eu_portrait,bench_readout_rate,1
+albite_eu_portrait,bench_window_end_ns,6149
+albite_eu_portrait,bench_window_start_ns,2800
+albite_eu_portrait,bench_writeback_cycles,8
+albite_eu_portrait,cell_area_um2,6026.02
+albite_eu_portrait,core_area_um2,23385.2
+albite_eu_portrait,die_area_um2,24649.3
+albite_eu_portrait,excepted_endpoints,276
+albite_eu_portrait,exceptions,21
+albite_eu_portrait,hold_slack_ns,0.010466
+albite_eu_portrait,max_delays_ns,1
+albite_eu_portrait,period_ns,1
+albite_eu_portrait,power_mw,43.7122
+albite_eu_portrait,setup_slack_ns,0.068464
+albite_eu_portrait,synth_cells,33625
+albite_eu_portrait,timed_endpoints,38053
+albite_eu_portrait,wire_length_um,352169

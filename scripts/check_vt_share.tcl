@@ -2,11 +2,12 @@ set design albite_eu
 set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "build/$design/final/$design.def"}]
 set slvt_limit 35.0
 
-# The target is the speed grade's (SLVT_TARGET, from the grade's settings in
-# make): release 1.3's share for the 1.0 GHz grade, which recovers what
-# release 1.2 had reached and no more, and the limit for the 1.1 GHz grade.
+# The target is the configuration's (SLVT_TARGET, from its settings in make):
+# release 1.3's share for the 1.0 GHz grade and the portrait derivative, which
+# recovers what release 1.2 had reached and no more, and the limit for the
+# 1.1 GHz grade.
 if {![info exists ::env(SLVT_TARGET)] || ![string is double -strict $::env(SLVT_TARGET)]} {
-  puts "CHECK vt_share FAIL no SLVT target for the speed grade (SLVT_TARGET)"
+  puts "CHECK vt_share FAIL no SLVT target for the configuration (SLVT_TARGET)"
   exit 1
 }
 set slvt_target $::env(SLVT_TARGET)
@@ -79,7 +80,7 @@ puts [format "%-6s %8d" all $cells]
 puts ""
 
 set slvt_share [expr {100.0 * [dict get $counts SLVT] / $cells}]
-puts "limit: SLVT at most $slvt_limit% of cells, and at most $slvt_target% as the speed grade's target"
+puts "limit: SLVT at most $slvt_limit% of cells, and at most $slvt_target% as the configuration's target"
 if {$slvt_share > $slvt_limit} {
   fail [format "SLVT %.1f%% of %d cells" $slvt_share $cells]
 }
