@@ -565,3 +565,175 @@ byte by both grades, the 1.0 GHz grade rebuilds release 1.3's netlist, SPEF
 and GDS (``make check_base``), the register port keeps its budget on
 ``cfg_clk``, and insertion delay and skew stay within the limits at 909 ps
 (260.5 and 59.7 ps at SS, run signoff-8).
+
+Release 1.5 review
+------------------
+
+Release 1.5 adds the portrait derivative ``albite_eu_portrait``, the release
+1.3 RTL at 1.0 GHz on a slot of 137.16 x 179.712 um, with a layout, views
+and sign-off of its own. The two speed grades stay as released. The
+release's plan was reviewed against the requirements and the release 1.4
+implementation, and that review found the first six cases below. The rows
+after them are the derivative's own cases. Figures are those of run
+floorplan-portrait-1, which took two arrangements of the banks to the final
+layout and judged them by the flow's timer, and of the runs that a row
+names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 32 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The derivative's views would carry the block's names. Its abstract
+       would declare ``MACRO albite_eu`` at 137.16 x 179.712 um beside the
+       released one at 179.712 x 137.16 um, and its ``make views-commit``
+       would overwrite the grades' abstract, which fails both grades'
+       ``rebuilt`` check.
+     - Serious
+     - The derivative's views carry the master name ``albite_eu_portrait``
+       in the abstract, the timing models, the netlist module and the GDS
+       top structure, under file names of their own. A view is stale only
+       if no configuration names it. Sign-off judges the layout under the
+       block's name.
+     - Sign-off's ``rebuilt`` check on all three configurations after all
+       three commits (run release-1.5), and ``make check_views`` on the
+       derivative's master names (run signoff-9: rebuilt 6 of 6; the views
+       check also failed on a first abstract whose ``FOREIGN`` still named
+       ``albite_eu``)
+   * - Three configurations side by side within the machine's 15 cores
+       would change the grades' thread counts, which their stamps and
+       digests hash, so ``make check_base`` would fail. Adding the
+       derivative at 4/6 beside both grades puts about 28 threads on 15
+       cores.
+     - Serious
+     - The grades keep their pinned counts (up to placement and from the
+       tree on), 4/8 for the 1.0 GHz grade and 4/6 for the 1.1 GHz grade.
+       The derivative is pinned at 4/6, and its build starts when the
+       1.0 GHz grade's build has ended. The whole sign-off runs take turns.
+     - The release run (release-1.5), with its length and peak memory, and
+       ``make check_base`` on both grades
+   * - CI runs its steps in series, so a third configuration adds at least
+       414 s to the 903 s that CI took at commit 7b9954c, beyond the aim of
+       20 minutes.
+     - Serious
+     - ``make ci`` runs the function group and each configuration's flow,
+       equivalence, early and floorplan steps side by side, with 4 threads
+       for each configuration and 3 for the function group. The derivative
+       has no bench run of its own, because it takes the 1.0 GHz grade's
+       RTL and design description.
+     - ``make ci`` from a fresh clone, with its time
+   * - The own floorplan check held every layout to 1.3:1 and read only the
+       block's settings, so it would fail the derivative, while the plan
+       claimed to keep every limit of the specification. A core of 649 rows
+       (175.23 um) would also move the north SRAMs' M4 pins off their
+       tracks.
+     - Serious
+     - The specification states the slot's 1:1.3 as the derivative's
+       outline (Portrait derivative). The check reads each configuration's
+       settings and holds it to that configuration's outline and edge rules.
+       The core takes 652 rows (176.04 um, an odd multiple of 1.08 um).
+     - ``make check_floorplan`` with the ``landscape_die`` fault, the
+       block's die on the derivative's placement, caught in sign-off's
+       ``faults`` check (run signoff-9, 9 of 9 faults)
+   * - In columns a column of four SRAMs takes 168 of the 176 um west core
+       edge and blocks M1 to M4, which leaves about 8 um for the 82 west
+       pins.
+     - Minor
+     - Pin access was settled for each arrangement before they were
+       compared. Columns gave the west pins M6 as well as M4, and the pin
+       placer put 30 of the 81 west signal pins on M6 over the west banks,
+       20 on M4 in the 8 um gap and 31 on M4 in the margin beside the
+       banks, whose wires must climb above M4 before they cross a bank.
+       Rows keep every west pin on M4 between the macro rows.
+     - Run floorplan-portrait-1
+   * - The 22 um of the north edge between the north pairs hold the 156
+       north pins but not the fill and read-out registers beside them,
+       which spill below the north SRAM row onto the block's tightest
+       paths. At 1.0 GHz the fill and read-out units had +71.1 and
+       +73.8 ps in run signoff-6.
+     - Minor
+     - The north port paths were judged at placement in each arrangement
+       and weighed in the choice. In rows the worst north input at
+       placement fell from +107.9 ps on the 1.0 GHz grade's placement to
+       +85.0 ps, and at the final layout the fill and read-out units kept
+       +59.1 and +65.1 ps, against +19.3 and +21.7 ps in columns (run
+       floorplan-portrait-1).
+     - Sign-off's ``slack`` and ``clocks`` checks on the derivative (run
+       signoff-9: fill +78.7 ps and read-out +94.6 ps at SS, port
+       registers within 19.9 ps of the mean arrival against 50 ps)
+   * - With the fill and read-out registers below the north SRAM row, a
+       north input from ``fill_*`` or ``rdo_req_*`` crosses the bank row
+       and its halo inside the block before it reaches the blocked flags.
+       Its share inside the block is 470 ps less the capturing register's
+       lead on the mean clock arrival.
+     - Serious
+     - Rows were kept, where these paths keep more slack than in columns.
+       The port budgets stay those of the specification, in ns. In rows
+       the north inputs kept +35.4 ps and the outputs +99.9 ps at global
+       route, and the fill and read-out units +59.1 and +65.1 ps at the
+       final layout (run floorplan-portrait-1).
+     - The north port paths of ``make bank-paths`` in the placement and
+       route runs (portrait-1: the worst north input +67.1 ps on the final
+       layout), sign-off's ``slack`` and ``clocks`` checks (run signoff-9)
+   * - The banks of a row lie 22 um apart on a core 132.84 um wide and the
+       band is 88 um tall, so the one-cycle crossbar path from each bank's
+       read-data register to a collector, and the write-back from the lanes
+       into each bank's write-data registers, change length bank by bank
+       against the block.
+     - Not a fault
+     - None needed. At placement the crossbar keeps +457.1 to +611.8 ps by
+       bank and the write-back +223.3 to +283.6 ps, against +540.5 to
+       +620.4 ps and +217.1 to +332.8 ps on the 1.0 GHz grade's placement.
+       The worst setup of the whole final layout is +41.7 ps, in the lanes
+       (run floorplan-portrait-1).
+     - ``make bank-paths`` in the placement and route runs (portrait-1:
+       crossbar +446.4 to +568.7 ps and write-back +223.5 to +332.2 ps on
+       the final layout), sign-off's ``slack`` check (run signoff-9, worst
+       setup +68.5 ps in the lanes)
+   * - The 81 west signal pins must reach the issue and completion logic
+       through the band's west edge, 88 um between the halos of the macro
+       rows, without crossing a macro, and ``core_clk`` must enter at the
+       southwest corner below bank 7.
+     - Not a fault
+     - None needed. The pin placer puts every west signal pin on M4 along
+       the band's west edge, none over a macro, and ``core_clk`` lies in
+       the margin below bank 7 as in the block. At placement the west
+       inputs keep +257.7 ps and the outputs +126.7 ps, against +252.9 and
+       +203.0 ps on the 1.0 GHz grade's placement (run
+       floorplan-portrait-1).
+     - ``make check_floorplan`` with the ``pin_on_far_edge`` fault and
+       sign-off's ``slack`` check (run signoff-9: west inputs +208.8 ps and
+       outputs +193.6 ps on the final layout)
+   * - The derivative's clock tree is its own, built on a new placement, so
+       its hold repair starts afresh, and each SRAM input needs 50 ps of
+       hold at every corner. At the final layout rows needed 1,769 hold
+       cells (1,162 functional, 546 on SRAM inputs, 602 shift), 31 under
+       the target of 1,800, with hold at +10.2 ps at FF (run
+       floorplan-portrait-1).
+     - Serious
+     - The chains are ordered by the routed tree's leaf arrivals of the
+       first build, as in the 1.1 GHz grade: 1,798 hold cells (1,192
+       functional, 565 of them on SRAM inputs, 602 shift) with hold at
+       +10.6 ps at FF and setup at +61.8 ps. Planning the SRAM pins earlier
+       (``macro_clock_lead`` of 67 and 72 ps) either changed nothing or put
+       the pins 73.3 ps ahead of the latest sink, beyond the 70 ps limit,
+       with 1,828 cells, so the block's 62 ps stands (run portrait-1).
+     - Hold cells by class from the tree on (``make hold-cells``) in the
+       layout runs (portrait-1), the own hold-cell check
+       (``make check_hold_buffers``, at most 1,800) and sign-off's
+       ``slack`` check at FF (run signoff-9: 1,798 cells, hold +10.5 ps)
+   * - CI runs no bench of the derivative, and the 1.1 GHz grade has a
+       design description of its own. A description that differs from the
+       block's in another field than ``core_clk`` (a file added to one list
+       only) would build a design that the bench never ran.
+     - Minor
+     - The derivative names the 1.0 GHz grade's design description itself.
+       A check fails when any configuration's description differs from the
+       block's in a field other than the period and target of
+       ``core_clk``.
+     - ``make check_design_descriptions``, in CI's function group (failed
+       on a copy of the 1.1 GHz grade's description with a file added to
+       its list)

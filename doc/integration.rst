@@ -3,12 +3,14 @@ Integration notes
 
 Albite-EU is delivered as one hardened block for the shader core, which places
 four of them. It comes in two speed grades, ``albite_eu`` at 1.0 GHz and
-``albite_eu_1100`` at 1.1 GHz. This note gives what the level above needs
-beyond the interface document. Figures of the 1.0 GHz grade come from the
-layout of release 1.3, as run signoff-6 signed it off, and those of the
-1.1 GHz grade from its own layout, as run signoff-8 signed it off. The
-outline, the pins and the supplies are those of the earlier releases in both
-grades.
+``albite_eu_1100`` at 1.1 GHz, and as the derivative ``albite_eu_portrait``
+at 1.0 GHz for slots that are taller than wide (Portrait derivative). This
+note gives what the level above needs beyond the interface document.
+Figures of the 1.0 GHz grade come from the layout of release 1.3, as run
+signoff-6 signed it off, those of the 1.1 GHz grade from its own layout, as
+run signoff-8 signed it off, and those of the derivative from its layout, as
+run signoff-9 signed it off. The outline, the pins and the supplies of both
+grades are those of the earlier releases.
 
 Views
 -----
@@ -538,9 +540,15 @@ at TT (0.7 V), with ``core_clk`` at the grade's frequency:
      - 33.03 mW
      - 65.3 mA
      - signoff-8
+   * - ``albite_eu_portrait``
+     - 1.0 GHz
+     - 43.71 mW
+     - 32.31 mW
+     - 62.4 mA
+     - signoff-9
 
 Static IR drop inside the block, with the supply held ideal at every M9 strap
-(runs signoff-6 and signoff-8):
+(runs signoff-6, signoff-8 and signoff-9):
 
 .. list-table::
    :header-rows: 1
@@ -566,6 +574,14 @@ Static IR drop inside the block, with the supply held ideal at every M9 strap
      - VSS
      - 6.0 mV (0.85%)
      - SRAM of bank 3, at (169.19, 114.22) um
+   * - ``albite_eu_portrait``
+     - VDD
+     - 7.6 mV (1.09%)
+     - SRAM of bank 7, at (10.52, 23.33) um
+   * - ``albite_eu_portrait``
+     - VSS
+     - 5.6 mV (0.80%)
+     - SRAM of bank 3, at (126.64, 157.42) um
 
 The specification allows 3% on each rail inside the block. The drop of the
 shader core's grid adds to it.
@@ -597,6 +613,10 @@ gives the same delays), so the level above derates them as its own cells.
      - ``albite_eu_1100_SS``, ``albite_eu_1100_FF``,
        ``albite_eu_1100_shift_SS``, ``albite_eu_1100_shift_FF``
      - 885.3 ps (run signoff-8)
+   * - ``albite_eu_portrait``
+     - ``albite_eu_portrait_SS``, ``albite_eu_portrait_FF``,
+       ``albite_eu_portrait_shift_SS``, ``albite_eu_portrait_shift_FF``
+     - 938.3 ps (run signoff-9)
 
 No arc contains a driver or a load of the level above. The arcs start at the
 block's pins and are tables over the transition there and, for outputs, over
@@ -1071,6 +1091,38 @@ lower edge.
 
 .. end of the generated pin tables
 
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The derivative's models are written from its own layout in the same way as
+the grades' (Timing models), with the cell ``albite_eu_portrait``. Its
+power, IR drop and minimum period are in the tables of Power and Timing
+models. ``make views-release-comparison GRADE=albite_eu_portrait`` reads the
+eighteen pins of Differences between the grades from release 1.3's models of
+the 1.0 GHz grade and from the derivative's. At SS in ``func``, with a
+20 ps transition and a 10 fF load (run signoff-9's layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Arc
+     - Change from the 1.0 GHz grade to the derivative at SS
+   * - Late clock to output of ``core_clk``
+     - 35 ps shorter (``rdo_req_ready``) to 9 ps longer (``rdo_data``)
+   * - Early clock to output of ``core_clk``
+     - 13 ps shorter (``iss_ready``) to 33 ps longer (``fill_ready``)
+   * - Setup of the ``core_clk`` inputs
+     - 61 ps less (``rdo_ready``) to 5 ps more (``fill_valid``)
+   * - Hold of the ``core_clk`` inputs
+     - 15 ps less (``fill_valid``) to 11 ps more (``rdo_req_valid``)
+   * - Setup and hold of the register port
+     - 29 ps less setup (``csr_addr``) and 12 ps more hold (``csr_req``)
+       at most
+
+The derivative must be timed with its own models. They describe its own
+placement, clock tree and scan chains, and the grades' models do not.
+
 Scan
 ~~~~
 
@@ -1240,11 +1292,28 @@ sign-off, run signoff-7, had failed the ``port_buffers`` item of
 removed the buffer behind ``core_rst_n``. The grade's layout now keeps the
 buffers behind ``core_rst_n`` and ``cfg_rst_n`` from that repair.
 
+Release 1.5
+-----------
+
+Release 1.5 adds the portrait derivative ``albite_eu_portrait`` (Portrait
+derivative above) and keeps both speed grades as released. No RTL changed.
+The 1.0 GHz grade's build reproduces release 1.3's netlist, SPEF and GDS,
+and the 1.1 GHz grade's release 1.4's, byte for byte (``make check_base``
+holds each to its release record), and their committed abstract, timing
+models and scan descriptions are unchanged. A shader core that uses either
+grade needs no change.
+
+The metal-only procedure was tried on the derivative's layout (run
+eco-trial-4) and passed sign-off's ``frozen`` check. Sign-off's ``lock``
+check now also holds ``signoff/albite_eu_portrait.limits.toml``, so the
+commits of releases 1.0 to 1.4 fail ``lock`` against today's lock, as
+releases 1.0 to 1.2 already did. They stay buildable from their commits.
+
 Known limits
 ------------
 
-Both grades are signed off (runs signoff-6 and signoff-8). These limits
-apply to both:
+Both grades and the derivative are signed off (runs signoff-6, signoff-8
+and signoff-9). These limits apply to all three:
 
 - The SRAMs have a typical timing view only. Their delays are derated by 10%,
   twice the derate of the cells, in sign-off and in the models, so paths
@@ -1254,6 +1323,6 @@ apply to both:
   simulation without cell delays, which leaves out glitches.
 - Sign-off's DRC checks a random draw of 51 of the die's 252 windows a
   run. The platform's deck checks every window that the draw left out
-  (``make check_drc_windows``, part of ``make signoff`` for each grade), so
-  the whole die of each grade is checked in each release run, but not all of
-  it by sign-off.
+  (``make check_drc_windows``, part of ``make signoff`` for each
+  configuration), so the whole die of each is checked in each release run,
+  but not all of it by sign-off.

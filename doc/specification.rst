@@ -10,7 +10,8 @@ shader core carries four slices, sixteen in a GPU.
 
 The block is hardened flat on ASAP7 for the slow corner (SS, 0.63 V, 100 C)
 in two speed grades, 1.0 GHz (``albite_eu``) and 1.1 GHz
-(``albite_eu_1100``). The ports, registers and ordering rules are in the
+(``albite_eu_1100``), and as a derivative at 1.0 GHz for a portrait slot
+(``albite_eu_portrait``). The ports, registers and ordering rules are in the
 Albite-EU interface document, which is the reference for verification. This
 document gives the structure, the pipeline, the clocking, the floorplan and the
 budgets that the implementation is held to.
@@ -589,6 +590,175 @@ ahead of the mean, which at 909 ps leaves a north input about 337 ps before
 the setup time. A west input keeps 479 ps less the same terms. An output gains
 its launching register's lead in the same way. Port paths are judged by their
 slack in sign-off, not by a fixed share.
+
+Portrait derivative
+-------------------
+
+A second shader core places its slices in slots 137.16 um wide and
+179.712 um tall, the block's die with its sides exchanged. A hard block
+cannot be turned by 90 degrees on ASAP7, because the rows, the gate
+direction and the direction of each routing layer are fixed for the whole
+chip. Release 1.5 therefore adds a derivative for that slot,
+``albite_eu_portrait``, with its own floorplan, pins, abstract, GDS, timing
+models, scan description and sign-off.
+
+The derivative is the RTL of release 1.3 at 1.0 GHz, with the 1.0 GHz
+grade's design description and testbench, and it runs at 1.0 GHz only. Its
+pipeline, banks, ports, clocks, modes and scan ports are those of
+``albite_eu``. The master name ``albite_eu_portrait`` stands in the
+abstract, the timing models, the netlist module and the GDS top structure,
+so that a level above can hold both masters. Sign-off judges the layout
+under the block's name, ``albite_eu``. The scan chains are stitched and
+ordered on the derivative's own placement and tree, and the order as built
+is in its scan description (``views/albite_eu_portrait.scan``).
+
+The 1.3:1 outline of Floorplan remains that of the block and of both speed
+grades. The derivative's outline is the slot's, 1:1.3 width to height. Each
+interface keeps its edge of the block: issue, completion and ``core_rst_n``
+on the west edge with ``core_clk`` at the southwest corner, fill and
+read-out on the north edge, and the register port, ``cfg_clk``,
+``cfg_rst_n``, the scan ports and ``test_mode`` on the south edge.
+
+Outline
+~~~~~~~
+
+The core is sized from the frozen netlist's 11,172 um2 (Floorplan). It
+keeps the block's core height of 132.84 um as its width, 2,460 sites of
+0.054 um. As in the block, the north row of SRAMs is flush with the core
+top and keeps its M4 pins on tracks only when the core height is an odd
+multiple of 1.08 um. The height for exactly 48%, 649 rows (175.23 um), is
+not such a multiple. The nearest odd multiples are 644 rows (173.88 um,
+161 x 1.08 um), which give 48.4%, and 652 rows (176.04 um, 163 x 1.08 um),
+which give 47.8%. The core takes 652 rows, the nearer to the block's 48%.
+It is also the tallest such height that fits the slot with the block's
+2.16 um south margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 132.840
+     - 176.040
+     - 23,385
+   * - Die
+     - 137.160
+     - 179.712
+     - 24,649
+
+The core lies at (2.16, 2.16) um in the die. The west, east and south
+margins are 2.16 um, as in the block, and the north margin is 1.512 um. On
+the placement of run floorplan-portrait-1 (rows) the own floorplan check
+measured 11,188.5 um2 over 23,385.2 um2 of core, 47.84%.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+The banks keep the block's arrangement (Floorplan): two rows of four along
+the north and south core edges, each row two mirrored pairs flush with the
+west and east core edges, with a 20 um channel between the macros of a
+pair. On the 132.84 um core a row of four with its channels takes 106.9 um,
+which leaves 22 um between the halos of the two pairs. The band between
+the halos of the two rows is 88 um tall.
+
+Run floorplan-portrait-1 compared these rows with columns of four along the
+west and east core edges. Both were taken from the same netlist and core to
+the final layout and judged by the flow's timer at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Rows
+     - Columns
+   * - Fill and read-out units, worst setup at the final layout
+     - +59.1 and +65.1 ps
+     - +19.3 and +21.7 ps
+   * - Crossbar and write-back, worst bank at placement
+     - +457.1 and +223.3 ps
+     - +595.2 and +330.9 ps
+   * - Wire length at global route
+     - 439,190 um
+     - 403,029 um
+   * - Hold cells at the final layout
+     - 1,769
+     - 1,698
+   * - West signal pins over a macro
+     - none
+     - 30 of 81, on M6
+
+Rows were kept. Columns shorten the wires by 8% and give the crossbar and
+write-back paths more room, but those paths keep over 200 ps in both
+arrangements, while the north port paths, the block's tightest, lose about
+40 ps in columns. There the fill and read-out logic lies between the
+columns, halfway between the north pins and the banks that it writes, and
+the paths from ``fill_*`` and ``rdo_req_*`` to the blocked flags take the
+whole distance. A column of four also covers 168 of the 176 um west core
+edge and blocks M1 to M4. In columns 30 of the west signal pins therefore
+lie on M6 over the west banks, and 31 in the margin beside the banks, whose
+wires must climb above M4 before they cross a bank. Rows keep the west pins
+on M4 between the macro rows, and the block's channel rule and SRAM clock
+plan carry over. Rows need 71 more hold cells.
+
+The pin placer puts every pin on its edge. The west pins lie on M4 along
+the west edge of the band. The north pins lie between the north pairs and
+the south pins between the south pairs, on M5, with the two pins of each
+scan chain side by side. No pin lies over a macro. ``core_clk`` lies on the
+west edge in the margin below bank 7, as in the block (Clock tree).
+
+The 22 um between the north pairs hold the 156 north pins but not the fill
+and read-out registers behind them, which are placed below the north banks.
+The north port paths therefore cross the bank row inside the block. At
+placement the worst north input fell from +107.9 ps on the 1.0 GHz grade's
+placement to +85.0 ps (run floorplan-portrait-1).
+
+Limits and budgets
+~~~~~~~~~~~~~~~~~~
+
+Exchanging the sides keeps the Manhattan distances. The southwest clock
+root is about 158 um from the centre of the block in both outlines, and a
+bank channel about 106 um, so insertion delay, skew and the one-cycle
+crossbar path with its wire start from the block's budgets.
+
+The derivative is held to the limits of the 1.0 GHz grade and to the
+targets of ``albite_eu`` given in Speed grades (SLVT share, hold cells and
+power on the divergent workload), with the slot's outline above in place
+of the block's. Its stage budgets are the 1.0 GHz column of Stage budgets.
+Its uncertainties and derates are those of Clocks, resets and modes, and
+its port budgets those of Budgets, in ns.
+
+Clock tree, power grid and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree has the structure of Clock tree, built on the derivative's
+placement. The SRAM clock plan carries over with the block's settings: a
+clock gate and a buffer at each SRAM clock pin, kept off the tree while it
+is built, with each gate joined to the centre buffer's net through a buffer
+of its own and the pins planned 62 ps ahead of the latest register at SS
+(``macro_clock_lead``). On the derivative's tree the plan finds no tap
+between a gate behind its own buffer and a gate on the centre net itself,
+which led the latest sink by more than 70 ps in run portrait-1, so the
+block's value stands. The scan chains are ordered leaf by leaf from the
+routed tree's arrivals of the derivative's first build, as in the 1.1 GHz
+grade.
+
+The power grid is the block's, with the same layers, widths and pitches,
+laid over the portrait core, so that the M8 and M9 supply straps keep the
+block's 21.6 um pitch for the level above. The vertical straps span the
+132.84 um core width as the block's horizontal ones span its height, and the
+horizontal straps the 176.04 um height as the block's vertical ones span its
+width, so each rail is fed as often as in the block. Its static IR drop is
+judged by the derivative's own sign-off against the limit of Budgets.
+
+Spare islands stand on the block's grid of about 20 um over the portrait
+core, each with the set of Spare cells, and no island stands on a bank or
+its halo. They are listed in the derivative's own spare island map, which
+``make spare-map`` writes for the configuration.
 
 Verification
 ------------

@@ -220,6 +220,46 @@ name in this folder.
      - 0
      - 6,006, 6,157
 
+   * - `floorplan-portrait-1 <floorplan-portrait-1.rst>`_
+     - d4c7c8b
+     - rows and columns of banks on the portrait slot to GDS, flow's timer;
+       rows kept
+     - +41.7, +19.3
+     - 0
+     - +10.2, +9.4
+     - 0
+     - not run
+     - not kept
+   * - `portrait-1 <portrait-1.rst>`_
+     - d4c7c8b, 0742d2c
+     - four layouts of the portrait derivative and an SRAM clock trial to
+       GDS, flow's timer
+     - +61.8
+     - 0
+     - +10.6
+     - 0
+     - not run
+     - not kept
+   * - `signoff-9 <signoff-9.rst>`_
+     - 5eda55e
+     - whole sign-off of the portrait derivative with --record, PASS
+     - +68.5
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 6,026
+   * - `eco-trial-4 <eco-trial-4.rst>`_
+     - 5eda55e
+     - metal-only trial on the portrait derivative, ``frozen`` only
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 6,026
+
 WNS, TNS and hold of the routed runs are sign-off's, at its worst mode and
-corner. Area is the standard-cell area without taps, filler and decap; the
-core is 23,299 um2 in every run.
+corner, and the flow's own where a row says so. Area is the standard-cell
+area without taps, filler and decap; the core is 23,299 um2 in every run of
+the grades and 23,385 um2 in those of the derivative.
