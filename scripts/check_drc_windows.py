@@ -33,10 +33,10 @@ def drawn_windows(folders, grid):
         if not files:
             fail(f"{folder}: no windows")
         for path in files:
-            die, centres = read_window(path)
+            die, boxes = read_window(path)
             if die != grid.die:
                 fail(f"{path}: die {die} differs from the layout's {grid.die}")
-            drawn.add(window_tile(path, grid, centres))
+            drawn.add(window_tile(path, grid, boxes))
     return drawn
 
 

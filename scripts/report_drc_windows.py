@@ -30,12 +30,12 @@ def read_window(path):
     if len(tops) != 1:
         fail(f"{path}: {len(tops)} top cells")
     top = tops[0]
-    centres = []
+    boxes = []
     for layer in layout.layer_indexes():
         for shape in top.shapes(layer).each():
             box = shape.bbox()
-            centres.append(((box.left + box.right) / 2 * layout.dbu, (box.bottom + box.top) / 2 * layout.dbu))
-    return top.dbbox(), centres
+            boxes.append((box.left * layout.dbu, box.bottom * layout.dbu, box.right * layout.dbu, box.top * layout.dbu))
+    return top.dbbox(), boxes
 
 
 class Grid:
@@ -68,22 +68,34 @@ def name(tile):
     return f"c{tile[0]:02d}r{tile[1]:02d}"
 
 
-def window_tile(path, grid, centres):
-    # A window holds every shape that touches it, whole, so shapes reach
-    # into the tiles around it. The tile that holds most shape centres is
-    # the window.
+def window_tile(path, grid, boxes):
+    # A window holds every shape that touches it, whole, so shapes reach far
+    # into the tiles around it and their centres can crowd a neighbour. Each
+    # shape touches the window, so the window spans at least from the
+    # leftmost right edge to the rightmost left edge, and so in y; the tile
+    # under the middle of that span is the window.
+    if not boxes:
+        fail(f"{path}: no shapes")
+    x_low = min(box[2] for box in boxes)
+    x_high = max(box[0] for box in boxes)
+    y_low = min(box[3] for box in boxes)
+    y_high = max(box[1] for box in boxes)
+    if x_high - x_low > 3 * WINDOW_UM or y_high - y_low > 3 * WINDOW_UM:
+        fail(f"{path}: shapes too far apart for one window of {WINDOW_UM:g} um "
+             f"(x {x_low:.3f} to {x_high:.3f}, y {y_low:.3f} to {y_high:.3f} um)")
+    middle = grid.tile((x_low + x_high) / 2, (y_low + y_high) / 2)
+
+    # where most shape centres lie clearly in one tile, it must be that tile
     votes = {}
-    for x, y in centres:
-        tile = grid.tile(x, y)
+    for left, bottom, right, top in boxes:
+        tile = grid.tile((left + right) / 2, (bottom + top) / 2)
         votes[tile] = votes.get(tile, 0) + 1
     ranked = sorted(votes.items(), key=lambda item: -item[1])
-    if not ranked:
-        fail(f"{path}: no shapes")
     best, best_votes = ranked[0]
     runner_up = ranked[1][1] if len(ranked) > 1 else 0
-    if best_votes < 0.5 * len(centres) or best_votes < 3 * runner_up:
-        fail(f"{path}: no clear tile ({name(best)} holds {best_votes} of {len(centres)} shape centres, the next {runner_up})")
-    return best
+    if best_votes >= 0.5 * len(boxes) and best_votes >= 3 * runner_up and best != middle:
+        fail(f"{path}: the span's middle lies on {name(middle)}, and {best_votes} of {len(boxes)} shape centres on {name(best)}")
+    return middle
 
 
 def drc_check(report_file):
@@ -167,12 +179,12 @@ def main(folders):
         run = read_folder(folder)
         tiles = []
         for path in run["windows"]:
-            die, centres = read_window(path)
+            die, boxes = read_window(path)
             if grid is None:
                 grid = Grid(die)
             elif die != grid.die:
                 fail(f"{path}: die {die} differs from the first window's")
-            tiles.append(window_tile(path, grid, centres))
+            tiles.append(window_tile(path, grid, boxes))
         if len(set(tiles)) != len(tiles):
             fail(f"{folder}: two windows on one tile")
         if run["stated"] != (len(tiles), grid.count()):
