@@ -40,7 +40,7 @@ ps, SRAM pins 203.6 to 209.9 ps, so their lead is 56.9 ps against the bar of
 12.40%), hold buffers (1,798, at most 1,800), floorplan (the slot's rules),
 scan shift through the 16 chains, four-state reset and views (with the
 master's name in the abstract's ``MACRO`` and ``FOREIGN``). The DRC of the
-windows that the draw left out is in the section below.
+windows that the draw left out is in the last section.
 
 Worst setup slack by unit
 -------------------------
@@ -158,3 +158,25 @@ earlier than that of the registers that drive them. Their worst setup
 slack at SS in sign-off's session is +620.6 ps
 (``g_bank[4].u_bank.u_sram.u_macro/wd_in[62]``), against +601.9 ps in the
 1.0 GHz grade's, so the lead takes nothing that binds.
+
+DRC of the other windows
+------------------------
+
+The own DRC window check (``make check_drc_windows GRADE=albite_eu_portrait
+AS_BUILT=1``) first stopped before it ran a window: it places each window
+of sign-off's draw on the die's grid of tiles by a vote of its shapes'
+centres, and window 50 held 13,531 of its 22,588 centres on one tile and
+6,584 on the next, which the vote does not call clear. Commit 92a27d7
+places a window by the middle of its shapes' span, with the vote as a
+cross-check (it agrees on every window of the grades' runs). The check then
+ran the platform's deck on the 201 windows that the draw left out, in 33
+minutes:
+
+.. code-block:: text
+
+   die: 14 x 18 windows of 9.797 x 9.984 um
+   drawn by sign-off in 1 runs: 51 windows; checked here: 201
+   windows checked by sign-off or here: 252 of 252
+   CHECK drc_windows PASS
+
+No window has a marker beyond the rules that stock blocks break.
