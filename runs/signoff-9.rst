@@ -169,7 +169,7 @@ centres, and window 50 held 13,531 of its 22,588 centres on one tile and
 6,584 on the next, which the vote does not call clear. Commit 92a27d7
 places a window by the middle of its shapes' span, with the vote as a
 cross-check (it agrees on every window of the grades' runs). The check then
-ran the platform's deck on the 201 windows that the draw left out, in 33
+ran the platform's deck on the 201 windows that the draw left out, in 38
 minutes:
 
 .. code-block:: text
