@@ -259,6 +259,17 @@ name in this folder.
      - not run
      - 6,026
 
+   * - `release-1.5 <release-1.5.rst>`_
+     - 236d7f4
+     - clean checkout of the two grades and the derivative to whole sign-off
+       with --release, PASS; own checks PASS
+     - +56.8, +24.8, +68.5
+     - 0
+     - +10.0, +10.5, +10.5
+     - 0
+     - 0
+     - 6,006, 6,157, 6,026
+
 WNS, TNS and hold of the routed runs are sign-off's, at its worst mode and
 corner, and the flow's own where a row says so. Area is the standard-cell
 area without taps, filler and decap; the core is 23,299 um2 in every run of
