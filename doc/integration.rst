@@ -1309,6 +1309,11 @@ check now also holds ``signoff/albite_eu_portrait.limits.toml``, so the
 commits of releases 1.0 to 1.4 fail ``lock`` against today's lock, as
 releases 1.0 to 1.2 already did. They stay buildable from their commits.
 
+Release 1.5 is commit 236d7f4. Its release run built the three
+configurations from a clean checkout and signed each off with the release
+bars; the derivative's figures equal run signoff-9's
+(``runs/release-1.5.rst``).
+
 Known limits
 ------------
 
