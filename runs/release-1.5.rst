@@ -176,9 +176,9 @@ CI
 A fresh clone of commit 236d7f4 ran ``make ci`` through ``.ci/run`` with an
 empty ``HOME`` after the release run ended, with the machine otherwise
 idle: 17 steps passed, 0 failed, in 292 s (``ci: 17 passed, 0 failed``,
-``make ci took 292 s``). Its lock check found no ``../shared/lock`` beside
-the clone and judged nothing, as in every CI run; the release run's
-sign-off compared the lock.
+``make ci took 292 s``). Its lock check found no lock beside the clone
+and judged nothing (N/A), as in every CI run; the release run's sign-off
+compared the lock.
 
 Not run
 -------
