@@ -105,7 +105,8 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_pins {u_csr.snapshot*/D
 # so it takes the same bound and has no hold check
 set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_csr.u_ack_sync/first_stage*/D}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_csr.u_ack_sync/first_stage*/D}]
-# the snapshot is held while the acknowledge is high and is read only after the
-# acknowledge has passed its synchronizer, so it takes the acknowledge's bound
+# the snapshot is held while the acknowledge is high and is read only after an
+# acknowledge raised for the same read has passed its synchronizer, so it takes
+# the acknowledge's bound
 set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins {u_csr.csr_rdata*/D}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_pins {u_csr.csr_rdata*/D}]

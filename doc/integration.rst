@@ -496,6 +496,11 @@ domain's clock at which its reset pin is sampled.
    * - Third sampled high
      - First edge at which an issue word, fill, read-out request or register
        transfer can be accepted.
+   * - Fifth sampled high (``cfg_clk``)
+     - First edge at which the register port can raise a counter read's
+       request toward the core. It does so at this edge or the next, once the
+       acknowledge of a read that the reset dropped has passed the
+       synchronizer.
    * - Eighteenth sampled high (``core_clk``)
      - First edge at which the core can answer a counter read. The core's
        side of the counter crossing waits sixteen cycles after it leaves

@@ -422,6 +422,9 @@ A register-port reset alone:
 - returns CTRL to 0x3, which the core sees within five ``core_clk`` cycles,
 - drops a register-port transfer in flight, and the next transfer completes
   normally,
+- delays a counter read seen at the first two edges at which a transfer can
+  be accepted by up to three ``cfg_clk`` cycles, so that it never completes on
+  the acknowledge of a read that the reset dropped,
 - does not disturb core traffic.
 
 ``scan_en`` and ``test_mode`` must be low in functional operation. In test

@@ -79,10 +79,25 @@ first uses the new setting. The counters live in the core. A counter read
 raises a request level that the core synchronizes. The core copies the counter
 into a snapshot register and raises an acknowledge level, and the cfg side
 takes the snapshot once the acknowledge has passed its own synchronizer. The
-snapshot register has no reset. After a core reset the core side waits sixteen
-cycles before it answers, so a snapshot is never replaced while the cfg side
-may still be sampling it. Both levels fall before the next request, so the
-handshake recovers from a reset of either side.
+core drops the acknowledge when it sees the request low, and the cfg side
+raises the next request only while the synchronized acknowledge is low, so
+both levels fall between two reads. The snapshot register and the counter
+select have no reset, so a reset of one side never changes a register that
+the other side is loading from. After a core reset the core side waits
+sixteen cycles before it answers, so a snapshot is never replaced while the
+cfg side may still be sampling it.
+
+After a register-port reset the cfg side raises no counter request at the
+first two edges at which a transfer can be accepted. The request falls at the
+first edge at which the logic is in reset and is low at the core's
+synchronizer within one ``core_clk`` period (the constraint bound). The core
+drops the acknowledge at most three ``core_clk`` edges later, and the low level
+reaches the cfg synchronizer within one more period, about 5 ns after that
+edge in all. The ``cfg_clk`` edge 8 ns after it samples the acknowledge low, so
+the synchronizer can show the acknowledge of the dropped read only up to the
+third edge at which a transfer can be accepted. A request is raised at that
+edge only if the synchronizer shows low, so it completes on its own
+acknowledge. The handshake therefore recovers from a reset of either side.
 
 Pipeline
 --------
@@ -172,6 +187,11 @@ Bank slots are granted in this order:
 #. fill writes,
 #. operand reads, oldest collector entry first,
 #. read-out reads.
+
+A collector entry counts the cycles in which any of its operand reads is not
+granted. From its eighth such cycle the banks of its reads that are still not
+granted take the priority over fills, one cycle later, because they are
+registered to keep them off the grant path. Every waiting entry's banks count.
 
 A beat dispatches only when its write slots and any merge slots are free in the
 reservation table. While a fill or read-out has waited eight cycles, no beat

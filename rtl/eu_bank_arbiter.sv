@@ -167,12 +167,19 @@ module eu_bank_arbiter #(
   // their banks are taken from the previous cycle, which keeps them off the grant path and
   // delays their priority over fills by one cycle
   logic [7:0] any_operand;
+  logic [7:0] waited_operand;
   logic [7:0] starving_operand;
 
   always_comb begin
     any_operand = '0;
+    waited_operand = '0;
     for (int r = 0; r < REQUESTERS; r++) begin
       any_operand = any_operand | bank_request[r];
+    end
+    for (int r = 0; r < ENTRIES; r++) begin
+      if (entry_starving[r]) begin
+        waited_operand = waited_operand | bank_request[r];
+      end
     end
   end
 
@@ -180,12 +187,7 @@ module eu_bank_arbiter #(
     if (!rst_n) begin
       starving_operand <= '0;
     end else begin
-      starving_operand <= '0;
-      for (int r = 0; r < ENTRIES; r++) begin
-        if (entry_starving[r]) begin
-          starving_operand <= starving_operand | bank_request[r];
-        end
-      end
+      starving_operand <= waited_operand;
     end
   end
 

@@ -84,7 +84,7 @@ module eu_collector #(
       entry_read[READS*e +: READS] = request[e];
       entry_read_bank[8*READS*e +: 8*READS] = read_bank[e];
       entry_read_positions[READS*READS*e +: READS*READS] = read_positions[e];
-      entry_starving[e] = age[e][3];
+      entry_starving[e] = age[e][3] && request[e] != '0;
       entry_wave[3*e +: 3] = wave[e];
       entry_sources[15*e +: 15] = sources[e];
     end

@@ -36,12 +36,14 @@ module eu_csr (
   logic        counter_request;
   logic [1:0]  counter_select;
   logic        counter_ack_synced;
+  logic [1:0]  ack_settle;
   logic [31:0] read_data;
   logic [31:0] snapshot;
   logic        counter_ack;
 
   logic is_counter;
   logic start;
+  logic counter_start;
   logic [15:0] revision;
 
   for (genvar i = 0; i < 16; i++) begin : g_revision
@@ -52,6 +54,12 @@ module eu_csr (
 
   assign is_counter = (csr_addr == ADDRESS_ISSUED) || (csr_addr == ADDRESS_SKIPPED) || (csr_addr == ADDRESS_STALLED);
   assign start = csr_req && !ack_pending && !counter_request;
+
+  // a counter read waits until the core side has dropped its last acknowledge.
+  // after a reset it also waits two cycles, because the synchronizer may still
+  // show a low level sampled before the core raised the acknowledge of a read
+  // that the reset dropped.
+  assign counter_start = start && is_counter && !csr_we && !counter_ack_synced && ack_settle[1];
 
   always_comb begin
     read_data = 32'h0;
@@ -68,10 +76,13 @@ module eu_csr (
       control <= 2'b11;
       ack_pending <= 1'b0;
       counter_request <= 1'b0;
-      counter_select <= 2'd0;
+      ack_settle <= 2'd0;
       csr_rdata <= 32'h0;
     end else begin
       ack_pending <= 1'b0;
+      if (!ack_settle[1]) begin
+        ack_settle <= ack_settle + 2'd1;
+      end
 
       // plain registers answer in the next cycle
       if (start && !(is_counter && !csr_we)) begin
@@ -82,10 +93,8 @@ module eu_csr (
         end
       end
 
-      // a counter read waits until the core side has dropped its last acknowledge
-      if (start && is_counter && !csr_we && !counter_ack_synced) begin
+      if (counter_start) begin
         counter_request <= 1'b1;
-        counter_select <= csr_addr[1:0];
       end
 
       // the snapshot is held by the core while its acknowledge is high
@@ -98,6 +107,15 @@ module eu_csr (
   end
 
   assign csr_ack = ack_pending && cfg_rst_n;
+
+  // no reset, so that a register-port reset cannot change it while the core
+  // loads the snapshot of a read that the reset dropped. a start finds the
+  // core idle, because it waits for the synchronized acknowledge to fall.
+  always_ff @(posedge cfg_clk) begin
+    if (counter_start) begin
+      counter_select <= csr_addr[1:0];
+    end
+  end
 
   eu_sync u_ack_sync (
     .clk      (cfg_clk),
