@@ -66,7 +66,7 @@ LAYOUT_SETTINGS := $(TOOL_VERSIONS) threads $(THREADS) $(LAYOUT_MODE) core_clk $
 # side by side, their steps in turn, within the machine's 15 cores: 4
 # threads for each configuration and 3 for the function group.
 CI_GRADE_STEPS := ci-flow ci-equivalence ci-early ci-floorplan
-CI_FUNCTION_STEPS := ci-function ci-cases test-assertions check_design_descriptions $(if $(RELEASE_CHANGE),ci-change)
+CI_FUNCTION_STEPS := ci-function ci-cases test-assertions test-counter-crossing check_design_descriptions $(if $(RELEASE_CHANGE),ci-change)
 CI_FUNCTION_THREADS := 3
 ci_grade_steps = $(addsuffix @$(1),$(if $(filter $(1),$(filter-out $(firstword $(GRADES)),$(GRADES))),ci-bench) $(CI_GRADE_STEPS))
 CI_GROUPS := function:$(subst $(space),$(comma),$(strip $(CI_FUNCTION_STEPS))) \
@@ -222,7 +222,7 @@ ci-floorplan: check_floorplan
 # the lane's unit test, and the testbench against the block at LANES = 4
 LANE_FILES := rtl/eu_lane.sv rtl/eu_lane_special.sv rtl/eu_lane_multiply.sv rtl/eu_lane_add.sv rtl/eu_lane_round.sv \
   rtl/eu_clock_gate.sv tb/cells/ICGx2_ASAP7_75t_L.sv tests/models/*.sv
-LANES4_RUNS := workload convergent directed fp_corners fill_readout enables core_reset cfg_reset
+LANES4_RUNS := workload convergent directed bank_starvation fp_corners fill_readout enables core_reset cfg_reset
 
 test-lane:
 	$(call compiled_program,build/tests/lane,lane_tb,eu_lane_tb,tests/lane/eu_lane_tb.sv $(LANE_FILES)) \
@@ -243,6 +243,19 @@ build/tests:
 	mkdir -p $@
 
 test-lane test-lanes4: | build/tests
+
+# the register port's counter crossing, on a copy of eu_csr with a delay
+# inside its bound on every path between the clock domains
+COUNTER_CROSSING_DIR := build/tests/counter_crossing
+COUNTER_CROSSING_FILES := rtl/eu_sync.sv rtl/eu_reset_sync.sv rtl/eu_tie.sv tests/models/*.sv tests/csr/counter_crossing_tb.sv
+
+.PHONY: test-counter-crossing
+test-counter-crossing:
+	rm -rf $(COUNTER_CROSSING_DIR) && mkdir -p $(COUNTER_CROSSING_DIR)
+	$(PYTHON) tests/csr/delay_crossings.py rtl/eu_csr.sv > $(COUNTER_CROSSING_DIR)/eu_csr.sv
+	printf '%s\n' --timescale 1ns/1ps $(COUNTER_CROSSING_DIR)/eu_csr.sv $(COUNTER_CROSSING_FILES) > $(COUNTER_CROSSING_DIR)/files.f
+	$(call four_state_simulation,$(COUNTER_CROSSING_DIR)/files.f,counter_crossing_tb,$(COUNTER_CROSSING_DIR)/sim.log); status=$$?; \
+	  cat $(COUNTER_CROSSING_DIR)/sim.log; $(call passed,$(COUNTER_CROSSING_DIR)/sim.log)
 
 # The layout, a release's change on it where one is named, and sign-off of
 # the judged layout with the release bars and the project's own checks

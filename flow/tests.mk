@@ -1,5 +1,5 @@
 ASSERTIONS_DIR := build/tests/assertions
-ASSERTION_RUNS := workload convergent directed fp_corners fill_readout enables core_reset cfg_reset random_1 random_2 random_3 random_4
+ASSERTION_RUNS := workload convergent directed bank_starvation fp_corners fill_readout enables core_reset cfg_reset random_1 random_2 random_3 random_4
 ASSERTION_FILES = $(RTL_FILES) $(sort $(wildcard tb/cells/*.sv tests/models/*.sv)) tb/albite_eu_tb.sv
 
 .PHONY: test-assertions

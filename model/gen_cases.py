@@ -719,6 +719,67 @@ def make_directed():
     return stream
 
 
+def make_bank_starvation():
+    stream = Stream("bank_starvation", 1009)
+    generator = stream.random
+
+    # rows of waves 4 to 7, which no instruction touches before the probes
+    def bank_rows(bank):
+        return [(wave, register, (bank - register) % BANKS)
+                for wave in range(4, WAVES) for register in range(REGISTERS)]
+
+    def fill_rows(rows, flags=0, minimum_rate=0):
+        for wave, register, quad in rows:
+            stream.fill(wave, register, quad, row_of_lanes([random_half(generator) for lane in range(4)]),
+                        flags, minimum_rate)
+
+    # no instruction goes before these, so that the four readers of bank 5 take the collector entries
+    # in order and the reader of bank 6 takes the first one again, below entries that waited earlier
+    bank_five = bank_rows(5)
+    bank_six = bank_rows(6)
+    stream.fill_missing(range(4), [5, 13, 21])
+    stream.fill_missing([0], [6, 14, 22])
+    stream.barrier()
+    stream.config()
+
+    # a fill every cycle in bank 5, and four instructions whose three reads wait there, each given with
+    # a fill of quad 5 of its destination, which lies in the same bank
+    fill_rows(bank_five[:20])
+    for wave in range(4):
+        fill_rows([(wave, 24, 5)])
+        stream.issue(Instruction(FMA, wave, 24, 5, 13, 21, 0x0000000F), BOUNDED)
+    fill_rows(bank_five[20:60])
+
+    # the stream moves to bank 6 and outlasts the read-out bound after the next reader of that bank
+    fill_rows(bank_six[:20])
+    fill_rows([(0, 25, 5)])
+    stream.issue(Instruction(FMA, 0, 25, 6, 14, 22, 0x0000000F), BOUNDED)
+    fill_rows(bank_six[20:])
+    stream.barrier()
+
+    # back-to-back fills in each bank where reads waited, with every instruction completed
+    for rows in (bank_five[60:108], bank_six[:48]):
+        fill_rows(rows[:8])
+        fill_rows(rows[8:9], RATE_START, 1000)
+        fill_rows(rows[9:-1])
+        fill_rows(rows[-1:], RATE_END)
+        stream.barrier()
+
+    for wave in range(4):
+        for quad in (0, 5):
+            stream.readout(wave, 24, quad)
+    stream.readout(0, 25, 0)
+    stream.readout(0, 25, 5)
+    for wave, register, quad in bank_five[:108:7] + bank_six[::7]:
+        stream.readout(wave, register, quad)
+    stream.barrier()
+
+    stream.probes(3)
+    stream.sustained(64)
+    stream.counter_check()
+    return stream
+
+
 def make_fp_corners():
     stream = Stream("fp_corners", 1005)
     generator = stream.random
@@ -1056,6 +1117,7 @@ RUNS = {
     "cfg_reset": make_cfg_reset,
     "enables": make_enables,
     "directed": make_directed,
+    "bank_starvation": make_bank_starvation,
     "fp_corners": make_fp_corners,
     "random_1": lambda: make_random(1),
     "random_2": lambda: make_random(2),

@@ -77,7 +77,14 @@ reason = "request and acknowledge levels of the counter-read handshake, each pas
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.counter_select", "u_csr.snapshot"]
-reason = "the counter select is held while the synchronized request loads the snapshot, and the snapshot is held while the synchronized acknowledge loads the read data"
+reason = "the counter select is held while the synchronized request loads the snapshot, and the snapshot is held while an acknowledge raised for the same read, once synchronized, loads the read data"
+
+# sign-off's bench takes twelve runs, which the locked cases fill, so this
+# case runs here and in the project's own tests
+[[extra_bench]]
+top = "albite_eu_tb"
+files = ["tb/albite_eu_tb.sv"]
+plusargs = ["+test=bank_starvation"]
 
 [power]
 workload = "test=workload"
