@@ -104,21 +104,23 @@ outline: $(BUILD)/synth/$(DESIGN).v
 	$(if $(GRADE_DIR),$(error the block's outline is written from the block's build only (GRADE=$(DESIGN))))
 	$(size_outline)
 
-# The pins are frozen at the places that the abstract of release 1.2 gives
-# them. The table is committed, and written again only by this target.
-PIN_SOURCE_COMMIT := a3cec9e
+# The pins are frozen at the places that an earlier abstract of the master
+# gives them (flow/grades.mk). Each table is committed, and written again
+# only by this target.
+PIN_SOURCE_COMMIT := $(pin_source_commit_$(GRADE))
 pin-places:
-	$(if $(GRADE_DIR),$(error the block's pin table is written for the block only (GRADE=$(DESIGN))))
+	$(if $(PIN_SOURCE_COMMIT),,$(error the $(GRADE) configuration takes the block's pin table))
 	@mkdir -p build
-	git show $(PIN_SOURCE_COMMIT):views/$(DESIGN).lef > build/pin_source.lef
-	$(PYTHON) scripts/pin_places.py build/pin_source.lef \
-	  "the abstract of release 1.2 (views/$(DESIGN).lef at commit $(PIN_SOURCE_COMMIT))" > $(BLOCK_DIR)/pin_places.tcl
+	git show $(PIN_SOURCE_COMMIT):views/$(MASTER).lef > build/pin_source_$(GRADE).lef
+	$(PYTHON) scripts/pin_places.py build/pin_source_$(GRADE).lef \
+	  "the abstract of release $(pin_source_release_$(GRADE)) (views/$(MASTER).lef at commit $(PIN_SOURCE_COMMIT))" \
+	  > $(or $(GRADE_DIR),$(BLOCK_DIR))/pin_places.tcl
 
 # floorplan, macros, pins, scan flops and taps
 $(STAMPS)/floorplan: $(BUILD)/synth/$(DESIGN).v FORCE
 	$(call stamp,$< $(LAYOUT_SCRIPTS) flow/lib/floorplan.tcl flow/lib/scan_swap.tcl \
 	  $(addprefix $(BLOCK_DIR)/,outline.tcl macros.tcl channels.tcl pins.tcl pin_places.tcl) \
-	  $(call grade_files,outline.tcl macros.tcl channels.tcl pins.tcl),$(LAYOUT_SETTINGS))
+	  $(call grade_files,outline.tcl macros.tcl channels.tcl pins.tcl pin_places.tcl),$(LAYOUT_SETTINGS))
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(STAMPS)/floorplan
 	$(call layout,floorplan,$(LAYOUT_MODE))

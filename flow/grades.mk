@@ -29,6 +29,14 @@ grade_design_albite_eu_portrait := design.json
 # block's name.
 grade_master_albite_eu_portrait := albite_eu_portrait
 
+# The abstract whose pin places a configuration's floorplan keeps (make
+# pin-places): the block's of release 1.2, which both speed grades share,
+# and the derivative's of release 1.5, its first.
+pin_source_commit_albite_eu := a3cec9e
+pin_source_release_albite_eu := 1.2
+pin_source_commit_albite_eu_portrait := 236d7f4
+pin_source_release_albite_eu_portrait := 1.5
+
 # Share of SLVT cells that the own Vt check holds each grade to: release
 # 1.3's for the 1.0 GHz grade, the specification's limit for the 1.1 GHz one.
 grade_slvt_target_albite_eu := 12.40
@@ -65,7 +73,6 @@ grade_backend_threads_albite_eu_portrait := 6
 # The whole sign-off runs take turns, so each takes 8 jobs.
 SIGNOFF_JOBS ?= 8
 
-# The record of the release whose layout a grade must rebuild byte for byte
-# (make check_base), where it has one.
-grade_base_record_albite_eu := runs/release-1.3.rst
-grade_base_record_albite_eu_1100 := runs/release-1.4.rst
+# The record of the release whose layout a configuration must rebuild byte
+# for byte (make check_base), as grade_base_record_GRADE. None has one, since
+# the RTL of release 1.6 gives every configuration a new layout.
