@@ -23,10 +23,10 @@ that commit, was judged by ``signoff run signoff/albite_eu_portrait.toml
    SIGNOFF PASS albite_eu_portrait: 30 passed; not applicable: frozen, antenna, levels, record
 
 The configuration at commit 5eda55e holds ten faults (eight in the layout,
-two in the RTL), against the nine of the ``faults`` line above. This run's
-report is no longer on the machine, so the line could not be read again;
-the release 1.5 run of the same configuration caught ten of ten
-(``runs/release-1.5.rst``).
+two in the RTL). The tenth, ``narrow_m3_wire``, is planted only at a
+release, so a run without ``--release`` judges nine, as run signoff-13 notes
+("1 faults are planted only at a release"); the release 1.5 run of the same
+configuration caught ten of ten (``runs/release-1.5.rst``).
 
 The lock held the derivative's limits file (the specification's limits at
 1.0 GHz with the slot's outline) and the locked testbench. The goals held the
