@@ -269,6 +269,53 @@ name in this folder.
      - 0
      - 0
      - 6,006, 6,157, 6,026
+   * - `signoff-10 <signoff-10.rst>`_
+     - a243280 and a working tree
+     - whole sign-off of the 1.0 GHz grade on a first form of the mend,
+       crossings and sdc failed
+     - +48.9
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 5,996
+   * - `mend-1 <mend-1.rst>`_
+     - 248d865, 69291a0, 749d71f
+     - tests before and after the RTL mend; the three configurations to GDS
+       (flow's own figures)
+     - +59.6, +26.4, +22.6
+     - 0
+     - +10.0, +10.3, +10.5
+     - 0
+     - not run
+     - not kept
+   * - `signoff-11 <signoff-11.rst>`_
+     - 90089a2, 5421cf8
+     - whole sign-off of the 1.0 GHz grade with --record, PASS
+     - +69.2
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 5,981
+   * - `signoff-12 <signoff-12.rst>`_
+     - 749d71f, 5421cf8
+     - whole sign-off of the 1.1 GHz grade with --record, PASS
+     - +34.1
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 6,119
+   * - `signoff-13 <signoff-13.rst>`_
+     - 749d71f, 5421cf8
+     - whole sign-off of the portrait derivative with --record, PASS
+     - +30.4
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 6,019
 
 WNS, TNS and hold of the routed runs are sign-off's, at its worst mode and
 corner, and the flow's own where a row says so. Area is the standard-cell
