@@ -6,11 +6,10 @@ four of them. It comes in two speed grades, ``albite_eu`` at 1.0 GHz and
 ``albite_eu_1100`` at 1.1 GHz, and as the derivative ``albite_eu_portrait``
 at 1.0 GHz for slots that are taller than wide (Portrait derivative). This
 note gives what the level above needs beyond the interface document.
-Figures of the 1.0 GHz grade come from the layout of release 1.3, as run
-signoff-6 signed it off, those of the 1.1 GHz grade from its own layout, as
-run signoff-8 signed it off, and those of the derivative from its layout, as
-run signoff-9 signed it off. The outline, the pins and the supplies of both
-grades are those of the earlier releases.
+Figures come from the layouts of release 1.6, as runs signoff-11 (1.0 GHz),
+signoff-12 (1.1 GHz) and signoff-13 (the derivative) signed them off. The
+outline, the pins and the supplies of both grades are those of the earlier
+releases, and the derivative's those of release 1.5.
 
 Views
 -----
@@ -96,8 +95,8 @@ description.
      - ``build/albite_eu_1100/views/``, from
        ``make views GRADE=albite_eu_1100``
    * - Sign-off
-     - ``signoff/albite_eu.toml``, run signoff-6
-     - ``signoff/albite_eu_1100.toml``, run signoff-8
+     - ``signoff/albite_eu.toml``, run signoff-11
+     - ``signoff/albite_eu_1100.toml``, run signoff-12
 
 The build of the 1.1 GHz grade reproduces the abstract byte for byte, and
 sign-off of either grade compares its own build with ``views/albite_eu.lef``.
@@ -391,11 +390,13 @@ grades the block's tree is held to an insertion delay of at most 350 ps and a
 skew of at most 80 ps, so that the slices of a shader core balance with each
 other. The figures below are the arrivals of the rising edge at every sink,
 with the constraints' derates, as ``make check_clock_tree`` measures them on
-the layout of release 1.3, the 1.0 GHz grade (run signoff-6). The 1.1 GHz
-grade has a tree of its own, built on its own placement to the same limits.
-Measured the same way, its ``core_clk`` arrives between 200.8 and 260.5 ps
-at SS, a skew of 59.7 ps, with the SRAM clock pins between 200.8 and 205.3 ps
-(run signoff-8).
+the 1.0 GHz grade's layout (run signoff-11). The 1.1 GHz grade has a tree of
+its own, built on its own placement to the same limits. Measured the same
+way, its ``core_clk`` arrives between 200.6 and 257.2 ps at SS, a skew of
+56.6 ps, with the SRAM clock pins between 200.6 and 206.9 ps (run
+signoff-12). The derivative's arrives between 200.0 and 258.0 ps, a skew of
+58.0 ps, with the SRAM clock pins between 200.0 and 202.8 ps (run
+signoff-13).
 
 .. list-table::
    :header-rows: 1
@@ -411,48 +412,48 @@ at SS, a skew of 59.7 ps, with the SRAM clock pins between 200.8 and 205.3 ps
    * - ``core_clk``
      - SS
      - 7,290
-     - 196.3
-     - 262.6
-     - 240.6
-     - 66.3
-   * - ``core_clk``
-     - TT
-     - 7,290
-     - 148.4
-     - 196.4
-     - 181.9
+     - 212.7
+     - 260.7
+     - 233.0
      - 48.0
    * - ``core_clk``
+     - TT
+     - 7,290
+     - 159.5
+     - 193.4
+     - 175.3
+     - 34.0
+   * - ``core_clk``
      - FF
      - 7,290
-     - 122.9
-     - 163.0
-     - 151.2
-     - 40.1
+     - 130.3
+     - 157.8
+     - 144.2
+     - 27.5
    * - ``cfg_clk``
      - SS
-     - 42
-     - 36.8
-     - 38.3
+     - 44
+     - 37.0
+     - 38.0
      - 37.7
-     - 1.5
+     - 1.0
    * - ``cfg_clk``
      - TT
-     - 42
-     - 27.6
-     - 29.1
+     - 44
+     - 27.8
+     - 28.8
      - 28.5
-     - 1.6
+     - 1.0
    * - ``cfg_clk``
      - FF
-     - 42
-     - 22.4
-     - 24.1
+     - 44
+     - 22.7
+     - 23.8
      - 23.4
-     - 1.7
+     - 1.1
 
 The ``core_clk`` sinks include the eight SRAM clock pins, which arrive between
-196.3 and 209.2 ps at SS, first by plan and at most 70 ps before the latest
+212.7 and 219.5 ps at SS, first by plan and at most 70 ps before the latest
 sink, and the 47 spare flip-flops. Each SRAM clock pin is driven by its
 bank's clock gate, which passes the clock only in the cycles in which the
 macro reads or writes, and in every cycle of scan shift.
@@ -535,25 +536,25 @@ at TT (0.7 V), with ``core_clk`` at the grade's frequency:
      - Run
    * - ``albite_eu``
      - 1.0 GHz
-     - 43.67 mW
-     - 32.31 mW
-     - 62.4 mA
-     - signoff-6
-   * - ``albite_eu_1100``
-     - 1.1 GHz
-     - 45.70 mW
-     - 33.03 mW
-     - 65.3 mA
-     - signoff-8
-   * - ``albite_eu_portrait``
-     - 1.0 GHz
      - 43.71 mW
      - 32.31 mW
      - 62.4 mA
-     - signoff-9
+     - signoff-11
+   * - ``albite_eu_1100``
+     - 1.1 GHz
+     - 45.81 mW
+     - 33.02 mW
+     - 65.4 mA
+     - signoff-12
+   * - ``albite_eu_portrait``
+     - 1.0 GHz
+     - 43.67 mW
+     - 32.30 mW
+     - 62.4 mA
+     - signoff-13
 
 Static IR drop inside the block, with the supply held ideal at every M9 strap
-(runs signoff-6, signoff-8 and signoff-9):
+(runs signoff-11, signoff-12 and signoff-13):
 
 .. list-table::
    :header-rows: 1
@@ -613,15 +614,15 @@ gives the same delays), so the level above derates them as its own cells.
    * - ``albite_eu``
      - ``albite_eu_SS``, ``albite_eu_FF``, ``albite_eu_shift_SS``,
        ``albite_eu_shift_FF``
-     - 950.5 ps (run signoff-6)
+     - 940.4 ps (run signoff-11)
    * - ``albite_eu_1100``
      - ``albite_eu_1100_SS``, ``albite_eu_1100_FF``,
        ``albite_eu_1100_shift_SS``, ``albite_eu_1100_shift_FF``
-     - 885.3 ps (run signoff-8)
+     - 882.6 ps (run signoff-12)
    * - ``albite_eu_portrait``
      - ``albite_eu_portrait_SS``, ``albite_eu_portrait_FF``,
        ``albite_eu_portrait_shift_SS``, ``albite_eu_portrait_shift_FF``
-     - 938.3 ps (run signoff-9)
+     - 977.4 ps (run signoff-13)
 
 No arc contains a driver or a load of the level above. The arcs start at the
 block's pins and are tables over the transition there and, for outputs, over
@@ -657,9 +658,10 @@ and so did the release 1.0 ``func`` SS model written without the loads.
      - None
      - None.
 
-Every transition index runs from 0 ps to the pin's own limit in the model, 307
-to 320 ps in the 1.0 GHz grade's models (run signoff-6) and 297 to 320 ps in
-the 1.1 GHz grade's (run signoff-8). An output pin's capacitance in the model
+Every transition index runs from 0 ps to the pin's own limit in the model,
+299 to 320 ps in the 1.0 GHz grade's models (run signoff-11), 303 to 320 ps
+in the 1.1 GHz grade's (run signoff-12) and 305 to 320 ps in the
+derivative's (run signoff-13). An output pin's capacitance in the model
 (0.16 to 0.42 fF) is the block's own wire to the port, and it is also the
 first load index, so a pin with nothing attached reads the first column. Each
 clock-to-output arc has a late table and an early one. The early one is the
@@ -694,10 +696,10 @@ The arcs of the 1.1 GHz grade's models are those of its own layout, with its
 own placement and clock tree, so its clock-to-output and hold arcs differ
 from the 1.0 GHz grade's even on ports whose budget did not change. ``make
 views-release-comparison GRADE=albite_eu_1100`` reads eighteen pins, at least
-one of each interface except the test pins, from the models of release 1.3
-(the 1.0 GHz grade) and from the 1.1 GHz grade's, at a 20 ps transition and a
+one of each interface except the test pins, from the 1.0 GHz grade's models
+of release 1.6 and from the 1.1 GHz grade's, at a 20 ps transition and a
 10 fF load. The table gives the change from the 1.0 GHz grade to the 1.1 GHz
-grade (run signoff-8).
+grade (runs signoff-11 and signoff-12).
 
 .. list-table::
    :header-rows: 1
@@ -707,29 +709,34 @@ grade (run signoff-8).
      - Change at SS
      - Change at FF
    * - Late clock to output of ``core_clk``, ``func``
-     - 94 ps shorter (``rdo_req_ready``) to 7 ps longer (``rdo_data``)
-     - 48 ps shorter (``rdo_req_ready``) to 3 ps longer (``rdo_data``)
+     - 37 ps shorter (``rdo_data``) to 158 ps longer (``cmp_valid``)
+     - 19 ps shorter (``rdo_data``) to 89 ps longer (``cmp_valid``)
    * - Late clock to output of ``core_clk``, ``shift``
-     - 10 ps shorter (``rdo_req_ready``) to 16 ps longer (``fill_ready``)
-     - 2 ps shorter to 10 ps longer (``fill_ready``)
+     - 37 ps shorter (``rdo_data``) to 15 ps longer (``fill_ready``)
+     - 19 ps shorter (``rdo_data``) to 12 ps longer (``cmp_valid``)
    * - Early clock to output of ``core_clk``, both modes
-     - 10 ps shorter (``rdo_req_ready``) to 16 ps longer (``fill_ready``)
-     - 2 ps shorter to 9 ps longer (``fill_ready``)
+     - 35 ps shorter (``rdo_data``) to 17 ps longer (``fill_ready``)
+     - 17 ps shorter (``rdo_data``) to 12 ps longer (``cmp_valid``)
    * - Setup of the ``core_clk`` inputs, both modes
-     - 93 ps less (``rdo_req_valid``) to 67 ps more (``iss_valid``)
-     - 45 ps less (``rdo_req_valid``) to 19 ps more (``iss_valid``)
+     - 94 ps less (``rdo_req_valid``) to 42 ps more (``iss_data``)
+     - 42 ps less (``rdo_req_valid``) to 15 ps more (``iss_data``)
    * - Hold of the ``core_clk`` inputs, both modes
-     - 15 ps less (``fill_valid``) to 5 ps more (``rdo_ready``)
-     - 9 ps less (``fill_valid``) to 3 ps more (``rdo_ready``)
+     - 12 ps less (``iss_valid``) to 29 ps more (``rdo_ready``)
+     - 4 ps less (``rdo_req_valid``) to 14 ps more (``rdo_ready``)
    * - Setup of the register port, both modes
-     - 29 ps less (``csr_addr``) to 0.6 ps more (``csr_wdata``)
-     - 15 ps less (``csr_addr``) to under 0.1 ps more
+     - up to 1.3 ps less (``csr_wdata``)
+     - 0.8 ps less (``csr_wdata``) to 0.2 ps more (``csr_req``)
    * - Hold of the register port, both modes
-     - 1 ps less to 9 ps more (``csr_req``)
-     - 1 ps less to 5 ps more (``csr_req``)
+     - 0.3 ps less to 3 ps more (``csr_addr``)
+     - 0.4 ps less to 1.7 ps more (``csr_addr``)
    * - Clock to ``csr_rdata`` and ``csr_ack``, both modes
-     - 4.2 ps shorter to 1 ps longer
-     - under 2 ps
+     - 2.3 ps shorter (``csr_ack``) to 1.7 ps longer
+     - 1.5 ps shorter (``csr_ack``) to 0.6 ps longer
+
+The late ``func`` arc of ``cmp_valid`` is the path from the core reset
+synchronizer through the gate that holds the valid outputs low in reset, the
+block's worst output path at 1.1 GHz (+95 ps of slack at SS in run
+signoff-12).
 
 The level above times each slice with the models of its own grade alone.
 
@@ -1103,9 +1110,9 @@ The derivative's models are written from its own layout in the same way as
 the grades' (Timing models), with the cell ``albite_eu_portrait``. Its
 power, IR drop and minimum period are in the tables of Power and Timing
 models. ``make views-release-comparison GRADE=albite_eu_portrait`` reads the
-eighteen pins of Differences between the grades from release 1.3's models of
-the 1.0 GHz grade and from the derivative's. At SS in ``func``, with a
-20 ps transition and a 10 fF load (run signoff-9's layout):
+eighteen pins of Differences between the grades from the 1.0 GHz grade's
+models of release 1.6 and from the derivative's. At SS in ``func``, with a
+20 ps transition and a 10 fF load (runs signoff-11 and signoff-13):
 
 .. list-table::
    :header-rows: 1
@@ -1114,15 +1121,15 @@ the 1.0 GHz grade and from the derivative's. At SS in ``func``, with a
    * - Arc
      - Change from the 1.0 GHz grade to the derivative at SS
    * - Late clock to output of ``core_clk``
-     - 35 ps shorter (``rdo_req_ready``) to 9 ps longer (``rdo_data``)
+     - 16 ps (``rdo_data``) to 146 ps longer (``cmp_valid``)
    * - Early clock to output of ``core_clk``
-     - 13 ps shorter (``iss_ready``) to 33 ps longer (``fill_ready``)
+     - 45 ps shorter (``iss_ready``) to 49 ps longer (``fill_ready``)
    * - Setup of the ``core_clk`` inputs
-     - 61 ps less (``rdo_ready``) to 5 ps more (``fill_valid``)
+     - 28 ps less (``iss_valid``) to 39 ps more (``rdo_req_valid``)
    * - Hold of the ``core_clk`` inputs
-     - 15 ps less (``fill_valid``) to 11 ps more (``rdo_req_valid``)
+     - 13 ps less (``iss_data``) to 11 ps more (``fill_data``)
    * - Setup and hold of the register port
-     - 29 ps less setup (``csr_addr``) and 12 ps more hold (``csr_req``)
+     - 0.9 ps less setup (``csr_wdata``) and 1.5 ps more hold (``csr_addr``)
        at most
 
 The derivative must be timed with its own models. They describe its own
@@ -1319,11 +1326,78 @@ configurations from a clean checkout and signed each off with the release
 bars; the derivative's figures equal run signoff-9's
 (``runs/release-1.5.rst``).
 
+Release 1.6
+-----------
+
+Release 1.6 mends two faults of the RTL that all three configurations share.
+An operand read that has waited eight cycles goes ahead of fill writes in
+its banks, and a counter read after a
+register-port reset completes only on the acknowledge raised for it, up to
+three ``cfg_clk`` cycles later than from idle (Albite-EU interface document,
+Resets, and Resets above). The workload's figures are unchanged (0.658 beats
+a cycle, write-back in 8 cycles), and REVISION still reads 0x0000_0102.
+
+Each configuration has a new layout, so its GDS, netlist, SPEF, timing
+models and scan description are new. Both abstracts are unchanged, the
+block's pins at release 1.2's places and the derivative's at release 1.5's,
+and the spare islands stand where they stood, with every spare free. A
+shader core that uses release 1.5 takes the new GDS, models and scan
+description of each master that it places. ``make views-release-comparison
+GRADE=GRADE BASE_RELEASE_COMMIT=236d7f4 BASE_RELEASE_LABEL=1.5
+BASE_RELEASE_VIEW=GRADE`` reads the eighteen pins of Differences between the
+grades from each configuration's models of release 1.5 and of release 1.6.
+At SS, both modes, a 20 ps transition and a 10 fF load, the arcs moved as
+follows, a negative change being a shorter delay or a smaller setup or hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Arc
+     - ``albite_eu``
+     - ``albite_eu_1100``
+     - ``albite_eu_portrait``
+   * - Late clock to output of ``core_clk``, ``func``
+     - -129 (``cmp_valid``) to +15 ps
+     - -39 to +116 ps (``cmp_valid``)
+     - +23 to +79 ps (``rdo_req_ready``)
+   * - Late clock to output of ``core_clk``, ``shift``
+     - -16 to +20 ps
+     - -32 to +8 ps
+     - -9 to +41 ps (``rdo_req_ready``)
+   * - Early clock to output of ``core_clk``
+     - -13 to +21 ps
+     - -32 to +13 ps
+     - -11 to +40 ps (``rdo_req_ready``)
+   * - Setup of the ``core_clk`` inputs
+     - -40 to +18 ps
+     - -79 (``iss_valid``) to +5 ps
+     - -10 to +87 ps (``rdo_req_valid``)
+   * - Hold of the ``core_clk`` inputs
+     - -21 to +10 ps
+     - -12 to +22 ps
+     - -19 to +16 ps
+   * - Setup of the register port
+     - -26 (``csr_addr``) to +4 ps
+     - -0.1 to +27 ps (``csr_req``)
+     - -3 to +25 ps (``csr_req``)
+   * - Hold of the register port
+     - -2 to +14 ps (``csr_req``)
+     - -1 to +10 ps
+     - -3 to +7 ps
+   * - Clock to ``csr_rdata`` and ``csr_ack``
+     - -2 to +4 ps
+     - -1 to +4 ps
+     - -1 to +3 ps
+
+The figures are those of the layouts of runs signoff-11 to signoff-13
+against the committed models of release 1.5.
+
 Known limits
 ------------
 
-Both grades and the derivative are signed off (runs signoff-6, signoff-8
-and signoff-9). These limits apply to all three:
+Both grades and the derivative are signed off (runs signoff-11, signoff-12
+and signoff-13). These limits apply to all three:
 
 - The SRAMs have a typical timing view only. Their delays are derated by 10%,
   twice the derate of the cells, in sign-off and in the models, so paths

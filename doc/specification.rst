@@ -725,7 +725,10 @@ wires must climb above M4 before they cross a bank. Rows keep the west pins
 on M4 between the macro rows, and the block's channel rule and SRAM clock
 plan carry over. Rows need 71 more hold cells.
 
-The pin placer puts every pin on its edge. The west pins lie on M4 along
+The pins stand where the pin placer put them in the derivative's first
+layout, release 1.5, and later layouts take those places from a table
+written from that abstract, as the block's pins keep release 1.2's. Every
+pin lies on its edge. The west pins lie on M4 along
 the west edge of the band. The north pins lie between the north pairs and
 the south pins between the south pairs, on M5, with the two pins of each
 scan chain side by side. No pin lies over a macro. ``core_clk`` lies on the

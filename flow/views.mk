@@ -144,11 +144,13 @@ $(VIEWS_DRIVER)/comparison.txt: $(DRIVER_MODELS) $(call as_built,$(FLOW_MODELS))
 	mv $@.new $@
 	cat $@
 
-# A grade's models against those of release 1.3's 1.0 GHz grade, taken from
-# that release's commit, on arcs of every interface and both clocks, at a
-# 20 ps transition and a 10 fF load
-BASE_RELEASE_COMMIT := 99c2e24
-BASE_RELEASE_LABEL := 1.3
+# A configuration's models against those of a release, taken from that
+# release's commit, on arcs of every interface and both clocks, at a 20 ps
+# transition and a 10 fF load: by default the 1.0 GHz grade's of release 1.6,
+# and with BASE_RELEASE_VIEW=GRADE those of the same configuration
+BASE_RELEASE_COMMIT ?= 5421cf8
+BASE_RELEASE_LABEL ?= 1.6
+BASE_RELEASE_VIEW ?= $(DESIGN)
 VIEWS_RELEASE := $(BUILD)/views_release
 RELEASE_ARCS := check:core_clk:iss_valid check:core_clk:iss_data[0] output:core_clk:iss_ready output:core_clk:cmp_valid \
   check:core_clk:fill_valid check:core_clk:fill_data[0] output:core_clk:fill_ready output:core_clk:rdo_valid \
@@ -160,7 +162,7 @@ RELEASE_ARCS := check:core_clk:iss_valid check:core_clk:iss_data[0] output:core_
 views-release-comparison: $(call as_built,$(FLOW_MODELS)) scripts/compare_model_arcs.py
 	@mkdir -p $(VIEWS_RELEASE)/base
 	for view in $(TIMING_VIEWS); do \
-	  git show $(BASE_RELEASE_COMMIT):views/$(DESIGN)_$$view.lib > $(VIEWS_RELEASE)/base/$(GRADE)_$$view.lib || exit 1; \
+	  git show $(BASE_RELEASE_COMMIT):views/$(BASE_RELEASE_VIEW)_$$view.lib > $(VIEWS_RELEASE)/base/$(GRADE)_$$view.lib || exit 1; \
 	done
 	$(PYTHON) scripts/compare_model_arcs.py --labels $(BASE_RELEASE_LABEL) $(GRADE) --slew 20 $(addprefix --arc ,$(RELEASE_ARCS)) \
 	  $(VIEWS_RELEASE)/base $(VIEWS) > $(VIEWS_RELEASE)/comparison.txt
