@@ -43,3 +43,8 @@ Used memory peaked at 25.4 GB (00:52 UTC); the load averaged 13.1 over
 the run, peaked at 30.2 (00:55 UTC) and stood above the machine's 15 cores
 for about 20 of its 56 minutes, while own DRC window checks ran beside the
 next sign-off, as in release 1.5's run.
+
+A second run, on commit d3b1e0e, was stopped 20 s after its start, before
+any build had ended, when the integration notes were found to give the
+figures of release 1.5's layouts; it has no result. Commit 4a58a68 brings
+them to the layouts of release 1.6.
