@@ -496,7 +496,8 @@ domain's clock at which its reset pin is sampled.
        their registers again after this edge.
    * - Third sampled high
      - First edge at which an issue word, fill, read-out request or register
-       transfer can be accepted.
+       transfer can be accepted. A register-port request is first seen at
+       this edge and completes at the next at the earliest.
    * - Fifth sampled high (``cfg_clk``)
      - First edge at which the register port can raise a counter read's
        request toward the core. It does so at this edge or the next, once the

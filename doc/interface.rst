@@ -48,7 +48,9 @@ are the AND of their register and the synchronized reset of their domain.
      - out
      - 1
      - The issue queue can take a word. A word transfers at a rising edge at
-       which ``iss_valid`` and ``iss_ready`` are both high.
+       which ``iss_valid`` and ``iss_ready`` are both high. A master may lower
+       ``iss_valid``, ``fill_valid`` or ``rdo_req_valid``, or change its word,
+       before the transfer.
    * - ``iss_data``
      - in
      - 64
@@ -86,7 +88,8 @@ are the AND of their register and the synchronized reset of their domain.
    * - ``rdo_valid``, ``rdo_ready``
      - out, in
      - 1, 1
-     - Read-out data handshake. Data return in request order.
+     - Read-out data handshake. Data return in request order. Once high,
+       ``rdo_valid`` and ``rdo_data`` hold until the transfer.
    * - ``rdo_data``
      - out
      - 64
@@ -237,8 +240,8 @@ in order as one empty beat, with no reads and no writes, so that it completes
 like any other. With SKIP_EN low it takes its ``32/LANES`` dead beats instead.
 Results never depend on the enables. The enables are read when the first beat
 of an instruction is chosen. A change reaches the core within five
-``core_clk`` cycles of its acknowledge, and which instruction is the first to
-use it is free.
+``core_clk`` cycles of the rise of ``csr_ack``, and which instruction is the
+first to use it is free.
 
 Registers
 ---------
@@ -318,8 +321,9 @@ never while ``csr_req`` is low, so ``csr_req`` may stay high for the next
 transfer. The master holds ``csr_req`` until the acknowledge, except when it
 is reset itself. A transfer that the master abandons in this way may still be
 acknowledged for one cycle, up to the edge at which the register port's logic
-enters reset, and the master ignores that acknowledge. CTRL, REVISION and unmapped addresses are acknowledged in the cycle after
-the request is seen. A counter read crosses into ``core_clk`` and back, and takes
+enters reset, and the master ignores that acknowledge. CTRL, REVISION,
+unmapped addresses and every write are acknowledged in the cycle after the
+request is seen. A counter read crosses into ``core_clk`` and back, and takes
 about four ``cfg_clk`` cycles.
 
 Ordering and hazards
@@ -354,6 +358,9 @@ one register or row.
    * - Fill accepted after a read-out of the same row
      - The fill waits until the read-out has read its bank. The read-out
        returns the old data.
+   * - Instruction and a fill or read-out of one of its registers accepted at
+       the same edge
+     - The fill or read-out comes first.
    * - Instruction whose destination is a row of an accepted read-out
      - The instruction waits at the queue head until the read-out has read its
        bank.
@@ -377,8 +384,8 @@ read at edge ``A+3``. Without bank conflicts, its beat ``i`` (``i`` from 0 to
 ``k-1``) is written at edge ``A+11+i``, and ``cmp_valid`` is high in the next
 cycle, so the scheduler samples the completion at edge ``A+11+k``. The
 write-back latency of a beat is the number of cycles from its first bank read
-to its write: 8 without conflicts, and never more than 11 for a beat that met
-no conflict.
+to its write: 8 cycles, within the limit of 11, for a beat when no beat ahead
+of it in the collectors waited on a bank.
 
 The block sustains one beat a cycle. A stream of fully live instructions with
 no bank conflicts (for example ``r6 = r0 * r2 + r4`` for waves 0 to 7 in turn)
@@ -389,9 +396,13 @@ traffic. Out of reset, and while ``rdo_ready`` is high, ``fill_ready`` is never
 low for more than 64 cycles in a row. A fill that waits for an earlier
 read-out of its row also waits while the store path holds ``rdo_ready`` low,
 because that read-out cannot be granted without a free output-buffer entry.
-With ``rdo_ready`` held high, an instruction whose hazards have cleared
-completes within 64 cycles, whatever the fill and read-out traffic in its
-banks. The issue queue holds four instructions.
+While ``rdo_ready`` is low, up to seven read-outs are granted, six in the
+output buffer and one on ``rdo_data``. With ``rdo_ready`` held high, an
+instruction completes within 64 cycles of the latest of its acceptance, the
+completion of each earlier instruction that writes one of its registers, the
+data of each earlier read-out of its destination, and 64 cycles after the
+acceptance of each earlier fill of one of its registers, whatever the fill
+and read-out traffic in its banks. The issue queue holds four instructions.
 
 Resets
 ------
@@ -419,7 +430,8 @@ A core reset alone:
 
 A register-port reset alone:
 
-- returns CTRL to 0x3, which the core sees within five ``core_clk`` cycles,
+- returns CTRL to 0x3, which the core sees within five ``core_clk`` cycles
+  of the first ``cfg_clk`` edge after the logic enters reset,
 - drops a register-port transfer in flight, and the next transfer completes
   normally,
 - delays a counter read seen at the first two edges at which a transfer can

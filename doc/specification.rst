@@ -198,11 +198,14 @@ reservation table. While a fill or read-out has waited eight cycles, no beat
 whose reservations fall in its bank is dispatched. Every requester therefore
 has a bounded wait.
 
-The read-out path has a six-entry output buffer. A read-out takes a credit when
-it is granted, and the credit returns one cycle after its entry leaves the
-buffer. The loop from grant to returned credit is six cycles, which the six
-credits cover, so read-out runs at one quad a cycle, and ``rdo_ready`` drives
-no more than the buffer's read pointer.
+The read-out path has a six-entry output buffer and, behind it, the output
+register that drives ``rdo_valid`` and ``rdo_data``. A read-out takes a credit
+when it is granted, and the credit returns one cycle after its entry leaves
+the buffer for the output register. The loop from grant to returned credit
+is six cycles, which the six credits cover, so read-out runs at one quad a
+cycle, and ``rdo_ready`` drives no more than the buffer's read pointer. The
+read-outs granted while ``rdo_ready`` is low are given in the interface
+document (Timing at the ports).
 
 Ordering across ports follows the acceptance order, as the interface document
 states. The fill unit compares each accepted fill against accepted read-outs
