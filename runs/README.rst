@@ -316,6 +316,17 @@ name in this folder.
      - 0
      - 0
      - 6,019
+   * - `release-1.6 <release-1.6.rst>`_
+     - bddc4ce, 0e0e7d0
+     - clean checkout of the three configurations to whole sign-off with
+       --release: on bddc4ce every sign-off PASS and the 1.1 GHz grade's
+       DRC window check FAIL; on 0e0e7d0 PASS, own checks PASS
+     - +69.2, +34.1, +30.4
+     - 0
+     - +9.5, +9.7, +10.4
+     - 0
+     - 0
+     - 5,981, 6,119, 6,019
 
 WNS, TNS and hold of the routed runs are sign-off's, at its worst mode and
 corner, and the flow's own where a row says so. Area is the standard-cell
