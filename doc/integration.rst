@@ -1394,6 +1394,11 @@ follows, a negative change being a shorter delay or a smaller setup or hold:
 The figures are those of the layouts of runs signoff-11 to signoff-13
 against the committed models of release 1.5.
 
+Release 1.6 is commit 0e0e7d0. Its release run built the three
+configurations from a clean checkout and signed each off with the release
+bars, and each build equals the one that its recorded run judged
+(``runs/release-1.6.rst``).
+
 Known limits
 ------------
 
