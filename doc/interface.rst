@@ -384,8 +384,8 @@ read at edge ``A+3``. Without bank conflicts, its beat ``i`` (``i`` from 0 to
 ``k-1``) is written at edge ``A+11+i``, and ``cmp_valid`` is high in the next
 cycle, so the scheduler samples the completion at edge ``A+11+k``. The
 write-back latency of a beat is the number of cycles from its first bank read
-to its write: 8 cycles, within the limit of 11, for a beat when no beat ahead
-of it in the collectors waited on a bank.
+to its write: 8 cycles, within the limit of 11, for a beat that meets no bank
+conflict itself when no beat ahead of it in the collectors waited on a bank.
 
 The block sustains one beat a cycle. A stream of fully live instructions with
 no bank conflicts (for example ``r6 = r0 * r2 + r4`` for waves 0 to 7 in turn)
@@ -399,10 +399,10 @@ because that read-out cannot be granted without a free output-buffer entry.
 While ``rdo_ready`` is low, up to seven read-outs are granted, six in the
 output buffer and one on ``rdo_data``. With ``rdo_ready`` held high, an
 instruction completes within 64 cycles of the latest of its acceptance, the
-completion of each earlier instruction that writes one of its registers, the
-data of each earlier read-out of its destination, and 64 cycles after the
-acceptance of each earlier fill of one of its registers, whatever the fill
-and read-out traffic in its banks. The issue queue holds four instructions.
+completion of the instruction issued before it, the data of each earlier
+read-out of its destination, and 64 cycles after the acceptance of each
+earlier fill of one of its registers, whatever the fill and read-out traffic
+in its banks. The issue queue holds four instructions.
 
 Resets
 ------
